@@ -209,6 +209,9 @@ module wib_xcheck_tb;
   logic [ROB_W-1:0] rob_next;
   logic [LANES-1:0] taken;
 
+  // rob indices offered and not yet reinserted, killed or dropped by a core reset
+  logic [(1 << ROB_W)-1:0] in_flight;
+
   always @(posedge clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       taken[lane] = park_valid[lane] && (park_ready[lane] === 1'b1);
@@ -216,16 +219,21 @@ module wib_xcheck_tb;
     end
     for (int port = 0; port < PORTS; port++) begin
       reinsertions += int'(rein_valid[port] === 1'b1);
+      if (rein_valid[port] === 1'b1) begin
+        in_flight[rein_data[port][PAYLOAD_W +: ROB_W]] = 1'b0;
+      end
     end
   end
 
+  // at most 256 micro-ops in flight, or the age order of the heads is not defined
   task automatic new_park(int lane);
-    park_valid[lane] = ($urandom_range(99) < 40);
+    park_valid[lane] = ($urandom_range(99) < 40) && !in_flight[ROB_W'(rob_next - 256)];
     park_payload[lane] = {$urandom(), $urandom(), $urandom(), 16'($urandom())};
     park_rob[lane] = rob_next;
     park_miss0[lane] = MISS_W'($urandom_range(MISSES - 1));
     park_miss1[lane] = ($urandom_range(99) < 30) ? MISS_W'($urandom_range(MISSES - 1)) : 7'd127;
     if (park_valid[lane]) begin
+      in_flight[rob_next] = 1'b1;
       rob_next++;
     end
   endtask
@@ -275,8 +283,32 @@ module wib_xcheck_tb;
     fill1_id = MISS_W'($urandom_range(MISSES + 8));
     flush_valid = ($urandom_range(999) < 4);
     flush_rob = rob_next - ROB_W'($urandom_range(16));
+
+    // a full window is flushed from the last retired index, as an exception at the oldest micro-op
+    // would, so that parks go on while a large merged group still waits for its fills
+    if (in_flight[ROB_W'(rob_next - 256)]) begin
+      flush_valid = 1'b1;
+      flush_rob = ROB_W'(rob_next - 257);
+    end
     for (int port = 0; port < PORTS; port++) begin
       rein_credit[port] = credit_pipe[port][CREDIT_DELAY-1];
+    end
+
+    // window after flushes and core resets
+    if (flush_valid) begin
+      for (int index = 0; index < (1 << ROB_W); index++) begin
+        if (rob_killed(ROB_W'(index), flush_rob)) begin
+          in_flight[index] = 1'b0;
+        end
+      end
+    end
+    if (rst_n !== 1'b1) begin
+      in_flight = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (park_valid[lane]) begin
+          in_flight[park_rob[lane]] = 1'b1;
+        end
+      end
     end
   end
 
@@ -335,6 +367,7 @@ module wib_xcheck_tb;
     axi_turn = 0;
     rob_next = '0;
     taken = '0;
+    in_flight = '0;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;
     scan_en = 1'b0;

@@ -29,8 +29,11 @@ reset in which the block takes inputs.
 
 Miss IDs are 7 bits. ``MISSES`` is a parameter of the design, 96 within the
 range 24 to 96, and is read from the PARAM register. An ID at or above
-``MISSES`` is outside the table. ROB indices count modulo 512. Index a is
-older than index b when ``(b - a) mod 512`` lies in 1 to 255.
+``MISSES`` is outside the table. ROB indices count modulo 512, and at most
+256 micro-ops may be in flight, from the oldest parked or reinserted index to
+the newest. Index a is older than index b when ``(b - a) mod 512`` lies in 1
+to 255. Outside that window the age order is not defined, and the reinsertion
+arbiter may then grant one port to two heads.
 
 
 Ports

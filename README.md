@@ -30,7 +30,6 @@ Open:
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
 - The top's synthesized netlist is 83,760 cells, above the 81,000 that 1.5 times the locked planned
   size allows.
-- The four-state X check trips the arbiter's one-hot grant assertion in mid-traffic.
 - Mutant and coverage bars, the flat timing across the hierarchy, the second revision and the
   hand-off views.
 
