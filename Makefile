@@ -84,6 +84,11 @@ clean::
 ci:
 	bash scripts/ci.sh
 
+# every level to gds, the sign-off command and the project's own scripts, outside CI
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh
+
 # slack and router markers of the last routed stage
 .PHONY: check-flow-bank check-flow-top check-flow-bad
 check-flow-bank:

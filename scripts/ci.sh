@@ -5,47 +5,12 @@ cd "$(dirname "$0")/.."
 jobs="${CI_JOBS:-8}"
 logs=build/ci
 mkdir -p "$logs"
-passed=0
-failed=0
-listed=0
-summary=()
-
-# a step of the project's own is excused only by a pending row under its own key
-listed_miss() {
-  [ -f signoff/pending ] && grep -qE "^$1[[:space:]]" signoff/pending
-}
-
-step() {
-  local name="$1"
-  shift
-  local start
-  start=$(date +%s)
-  echo "=== $name: $*"
-  if "$@" > "$logs/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    summary+=("PASS    $name ($(( $(date +%s) - start )) s)")
-  elif listed_miss "$name"; then
-    listed=$((listed + 1))
-    summary+=("LISTED  $name ($(( $(date +%s) - start )) s), see signoff/pending")
-  else
-    failed=$((failed + 1))
-    summary+=("FAIL    $name ($(( $(date +%s) - start )) s)")
-  fi
-  tail -n 25 "$logs/$name.log"
-}
-
-# a sign-off run passes only with its verdict line
-signoff_step() {
-  local out="$1"
-  shift
-  signoff run "$@" -j "$jobs" --out "build/signoff/$out" | tee "$logs/$out.verdict"
-  local status=${PIPESTATUS[0]}
-  [ "$status" -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$logs/$out.verdict"
-}
+verdicts="PASS|OPEN|PARTIAL"
+source scripts/steps.sh
 
 # function at both levels
-step function-top signoff_step ci_top_function signoff/wib_top.toml --only lock,design,bench,mutants
-step function-bank signoff_step ci_bank_function signoff/wib_bank.toml --only lock,design,bench,mutants
+step function-top signoff_step ci_top_function signoff/wib_top.toml --only lock,design,bench,mutants,coverage
+step function-bank signoff_step ci_bank_function signoff/wib_bank.toml --only lock,design,bench,mutants,coverage
 
 # flow at full size, as far as it goes
 step flow-bank make place-bank abstract-bank
@@ -78,8 +43,4 @@ step xprop make check-xprop
 step scan-bank make check-scan-bank
 step checks-bad make checks-bad
 
-echo
-printf '%s\n' "${summary[@]}"
-echo "listed misses: $listed"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish
