@@ -4,9 +4,10 @@ Corbelo-WIB design review
 The plan was reviewed against the requirements before design work began, by
 working concrete cases through it and recomputing its budgets. Each finding
 below gives the failing case, its severity, the fix in the design, and the
-test or run that covers it. Test names refer to the testbench runs workload,
-latency, random (seeds 1 to 3), reset_core, reset_axi, registers, directed and
-models, and within directed and models to their named tests.
+test or run that covers it. Tests are named by the testbench run that holds
+them (workload, latency, random with seeds 1 to 3, reset_core, reset_axi,
+registers, review, cases, ordering and models) and by the title that the test
+prints.
 
 Review of the plan
 ------------------
@@ -28,15 +29,17 @@ Review of the plan
      - Serious
      - A staging buffer of six entries for each bank beside the arbiter, fed
        by the walker under credits, so pick and pop are local.
-     - workload (``reinsert_per_cycle`` at least 4.0), directed
-       dr1_single_bank_stream
+     - workload (``reinsert_per_cycle`` at least 4.0), review test DR-1.
+       Measured 4.00 a cycle over 1,200 cycles, and one bank streaming 40
+       micro-ops in 40 cycles, in the bench of the sign-off runs of the bank
+       at ada07bf and the top at a817733
    * - DR-2
      - Splicing through end entries leaves forwarding entries in a chain. Four
        merged one-micro-op chains take 7 reads for 4 micro-ops.
      - Serious
      - Each slot keeps its last micro-op, and a splice rewrites that entry's
        next pointer and frees the old end entry.
-     - directed dr2_short_chains
+     - review test DR-2
    * - DR-3
      - A park on chain A waits behind a release of chain C for the write port.
        The fill of A releases A without it, and the park lands in a dead row.
@@ -46,7 +49,7 @@ Review of the plan
        register and a release or merge two, so no command overtakes a park
        decided before it. A bank applies a cycle's park before its releases,
        and a merge cycle carries no park.
-     - pipeline model, directed dr3_park_release_same_cycle and
+     - pipeline model, review test DR-3 and
        dr3_merge_beside_release
    * - DR-4
      - Two fills a cycle over twenty groups with entries in every bank ask each
@@ -55,7 +58,7 @@ Review of the plan
      - Serious
      - Releases write no SRAM entry. Released slots queue in the merge control
        and enter a walk list in flops in each bank, within walk credits.
-     - directed dr4_fill_burst
+     - review test DR-4
    * - DR-5
      - Two parks in flight on a loop of about five cycles give 0.4 parks a
        cycle a lane, and a burst of eight parks a cycle stalls in its third
@@ -63,8 +66,9 @@ Review of the plan
      - Serious
      - A six-entry park queue for each lane in its bank, with ready as a credit
        that reserves two free entries for each park.
-     - directed dr5_park_burst (eight parks a cycle for 16 cycles with ready
-       high)
+     - review test DR-5 (eight parks a cycle for 16 cycles with ready
+       high). Measured 128 parks taken in 16 cycles with no lane cycle of
+       ready low, in the same runs
    * - DR-6
      - Park (5, 9) merges 5 into 9. After fill 5 the ID stays tied to the group
        until 9 fills, so a park on the reused ID 5 joins group 9 or leaves
@@ -72,14 +76,14 @@ Review of the plan
      - Serious
      - Chains belong to group slots, and a fill clears its own ID's waiting bit
        at once.
-     - message model, directed dr6_id_reuse_after_merge
+     - message model, review test DR-6
    * - DR-7
      - A park on miss 17 held with ready low while fill 17 arrives is later
        accepted as a first park on a chain that never fills.
      - Serious
      - Each lane compares the presented IDs with every fill from the first
        valid cycle and carries filled bits, so the park becomes a late park.
-     - directed dr7_fill_while_held
+     - review test DR-7
    * - DR-8
      - An entry has no room for the releasing miss ID, so after a merge, or
        between chains on a walk, no bank knows which ID to send.
@@ -105,7 +109,9 @@ Review of the plan
        M1 to M4 blocked over the macro.
      - Minor
      - Payload crosses on M6, about 525 tracks over each macro less straps.
-     - bank placement and global-route congestion map, with its run record
+     - run 008. About 200 nets cross each register file on M6 (of about
+       525 tracks), with 59% mean M6 usage over the macros and no edge short
+       of tracks over them. The map is in the run record
 
 Second review
 -------------
@@ -130,7 +136,7 @@ by the change given.
      - Serious
      - Fixed. A release of a slot is sent at least one cycle after the last
        park into it.
-     - directed sr1_one_entry_chain, assertion in the bank
+     - cases test case 1, assertion in the bank
    * - SR-2
      - A fill reaches lane 7 a cycle after the pins. A new park on the reused
        ID matches the old fill and leaves without its data, and a park
@@ -138,7 +144,7 @@ by the change given.
      - Serious
      - Fixed. Each lane delays the presented IDs by the fill's travel time and
        compares in every stage down to the merge control.
-     - directed sr2_fill_travel_lane7
+     - cases test case 2
    * - SR-3
      - A park held at the pins with ready low, by a full bank or a cleared
        enable bit, misses a flush, is accepted later as live and is sent with
@@ -147,14 +153,14 @@ by the change given.
      - Fixed. Each lane compares the presented park with every flush through
        the accepting cycle and carries a killed bit. Killed parks are accepted
        and dropped.
-     - directed sr3_flush_held_park
+     - cases test case 3
    * - SR-4
      - A full ROB of indices 0 to 255 is flushed with ``flush_rob`` = 511.
        Index 255 lies 256 above it and survives a kill range of 1 to 255.
      - Serious
      - Fixed. A flush kills differences of 1 to 256, and ``flush_rob`` may be
        the last retired index.
-     - directed sr4_full_rob_flush
+     - cases test case 4
    * - SR-5
      - Sixty-four misses with two micro-ops each in different banks, filled two
        a cycle. One release a cycle gives two reinsertions a cycle against
@@ -162,7 +168,7 @@ by the change given.
      - Serious
      - Fixed. Two releases a cycle, a walk list of 16 entries, and walk credits
        returned by count.
-     - directed sr5_short_chain_rate
+     - cases test case 5
 
 Protocol models
 ---------------
@@ -210,7 +216,7 @@ the final top RTL departs from the scheme that the pipeline model checks.
      - A release of a slot is sent at least one cycle after the last park into
        it.
      - pipeline model, run models test C (every lane, late and first parks in
-       either order), directed sr1_one_entry_chain
+       either order), cases test case 1
    * - MC-4
      - The plan's faults planted in the models: DR-2, DR-6, DR-7, SR-2 on both
        sides, SR-3, a merge that leaks its source slot or forgets its count,

@@ -86,3 +86,14 @@ passes through it is an estimate.
      - 0
      - 15,914
      - 007-top-routed-ci
+   * - 008
+     - f4fba7d
+     - wib_bank
+     - global route of the placement, congestion map
+     - not timed
+     - not timed
+     - not timed
+     - none over the register files
+     - not routed
+     - not recorded
+     - 008-bank-congestion

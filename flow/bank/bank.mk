@@ -1,4 +1,4 @@
-.PHONY: floorplan-bank pdn-bank place-bank abstract-bank check-floorplan-bank check-floorplan-bad
+.PHONY: congestion-bank floorplan-bank pdn-bank place-bank abstract-bank check-floorplan-bank check-floorplan-bad
 .PHONY: cts-bank grt-bank route-bank eco-bank finish-bank gds-bank picture-bank
 
 BANK := wib_bank
@@ -122,6 +122,19 @@ $(BANK_PICTURE): $(BANK_BUILD)/final.odb flow/bank/picture.tcl
 	  PICTURE_PNG="$@" PICTURE_WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 	  $(BANK_PIN) openroad -gui -no_splash -no_init flow/bank/picture.tcl > $(BANK_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -n 20 $(BANK_BUILD)/logs/picture.log; exit 1; }
+
+# congestion over the register files at global route of the placed bank, drawn by layer
+BANK_CONGESTION := $(BANK_BUILD)/congestion
+
+congestion-bank: $(BANK_CONGESTION)/report.txt
+
+$(BANK_CONGESTION)/report.txt: $(BANK_BUILD)/place.odb flow/bank/congestion.tcl
+	@mkdir -p $(@D)
+	$(BANK_ENV) CONGESTION_DEF="$(BANK_BUILD)/place.def" CONGESTION_PREFIX="$(@D)/congestion" CONGESTION_REPORT="$@.new" \
+	  QT_QPA_PLATFORM=offscreen timeout 600 $(BANK_PIN) openroad -gui -no_splash -no_init flow/bank/congestion.tcl \
+	  > $(@D)/congestion.log 2>&1 && [ -s $@.new ] || { tail -n 20 $(@D)/congestion.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
 
 # one corner a session, or every view takes the slow clock-to-output
 abstract-bank: $(BANK_BUILD)/$(BANK).lef $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/$(BANK)_$(corner).lib)
