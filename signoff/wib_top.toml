@@ -63,6 +63,11 @@ lef = "build/wib_bank/wib_bank.lef"
 gds = "build/wib_bank/final.gds"
 lib = { slow = "build/wib_bank/wib_bank_slow.lib", typical = "build/wib_bank/wib_bank_typical.lib", fast = "build/wib_bank/wib_bank_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb"]
+reason = "registers are whole words at word-aligned addresses, so the byte address bits and the write strobes are not read"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
