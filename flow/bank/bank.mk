@@ -1,4 +1,4 @@
-.PHONY: congestion-bank floorplan-bank pdn-bank place-bank abstract-bank check-floorplan-bank check-floorplan-bad
+.PHONY: views-bank congestion-bank floorplan-bank pdn-bank place-bank abstract-bank check-floorplan-bank check-floorplan-bad
 .PHONY: cts-bank grt-bank route-bank eco-bank finish-bank gds-bank picture-bank
 
 BANK := wib_bank
@@ -135,6 +135,11 @@ $(BANK_CONGESTION)/report.txt: $(BANK_BUILD)/place.odb flow/bank/congestion.tcl
 	  > $(@D)/congestion.log 2>&1 && [ -s $@.new ] || { tail -n 20 $(@D)/congestion.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $@
+
+# hand-off views: abstract, timing view for each corner, routed netlist and its extraction
+views-bank: abstract-bank $(BANK_BUILD)/final.odb
+	@ls -l $(BANK_BUILD)/$(BANK).lef $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/$(BANK)_$(corner).lib) \
+	  $(BANK_BUILD)/final.v $(BANK_BUILD)/final.spef
 
 # one corner a session, or every view takes the slow clock-to-output
 abstract-bank: $(BANK_BUILD)/$(BANK).lef $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/$(BANK)_$(corner).lib)
