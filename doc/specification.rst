@@ -779,7 +779,9 @@ beside its pin, and ``axi_rst_n`` to ``axi_clk`` at the north end. Every other
 register resets synchronously from its synchronized reset, because no ASAP7
 scan flop has an asynchronous reset. Each partition receives the synchronized
 core reset through a register stage and treats its own ``rst_n`` as
-synchronous.
+synchronous. That stage is cleared asynchronously by ``rst_n`` itself, so a
+partition enters reset with the pin and never runs on its power-up state while
+the synchronized reset is on its way.
 
 The port ready registers are the one exception. ``park<L>_ready`` is cleared
 asynchronously by ``rst_n`` itself, and ``s_axi_awready``, ``s_axi_wready`` and
@@ -854,6 +856,10 @@ clear that no ASAP7 scan flop offers.
      - 3
      - Asynchronous clear from ``axi_rst_n``, observable at the pins in the
        same way.
+   * - ``bank_reset_n``, one for each partition
+     - 8
+     - Asynchronous clear from ``rst_n``. Each drives its partition's reset,
+       whose faults show in the partition's scan chains after a reset.
 
 The banks have no non-scan flop.
 
@@ -1232,7 +1238,7 @@ register grow by about 34 flops a slot, and the other units do not.
      - 40
 
 The top holds about 11,440 ``clk`` scan flops at 64, of which the staging
-buffers take 6,144, and 94 on ``axi_clk``. Its 15 non-scan flops are listed in
+buffers take 6,144, and 94 on ``axi_clk``. Its 23 non-scan flops are listed in
 section Modes and scan.
 
 .. list-table::

@@ -222,9 +222,14 @@ module wib_top
     .rst_out_n (axi_reset_n)
   );
 
-  // the banks leave reset one cycle after the top
-  always_ff @(posedge clk) begin
-    bank_reset_n <= {BANKS{core_reset_n}};
+  // the banks enter reset with the pin and leave it one cycle after the top, so that no bank runs on its
+  // power-up state in the cycles before the synchronized reset reaches it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_reset_n <= '0;
+    end else begin
+      bank_reset_n <= {BANKS{core_reset_n}};
+    end
   end
 
   // control bit into the core domain
