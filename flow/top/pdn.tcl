@@ -13,25 +13,31 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails in the spines, straps up to the mesh, and the mesh that the bumps feed on M9
+# rails in the spines, straps on each layer up to the mesh, and the mesh that the bumps feed on M9
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M5 -width $spine_strap_width -spacing $spine_strap_spacing \
   -pitch $spine_strap_pitch -offset [expr {$spine_strap_pitch / 4}]
+add_pdn_stripe -grid top -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
+  -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 4}]
+add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
+  -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 4}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_stack
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
-# partitions: stacked vias from the mesh down to their M6 straps
+# partitions: vias from the M7 straps down to their M6 straps
 define_pdn_grid -name partitions -macro -cells $bank_cell -voltage_domains CORE \
   -halo [list $bank_halo $bank_halo $bank_halo $bank_halo] -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 pdngen
 

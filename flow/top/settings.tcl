@@ -75,7 +75,20 @@ set mesh_width 1.6
 set mesh_spacing 1.6
 set mesh_pitch 10.8
 
-# via arrays from M6 up: the kit's default cut spacing breaks its rules
+# straps between the spines' M5 and the mesh, on each layer, so that no via stack leaves a pad wider than
+# the layer's widest wire on M6 or M7 (the deck's M6.W.2 and M7.W.2, met by stacks from M5 and from the
+# partitions' M6 straps to the mesh in the first sign-off run of the top); the M7 straps pass over the
+# partitions and take their M6 straps
+set strap_m6_width 0.288
+set strap_m6_spacing 0.096
+set strap_m6_pitch 5.4
+set strap_m7_width 0.544
+set strap_m7_spacing 0.544
+set strap_m7_pitch 10.8
+
+# via arrays from M6 up: the kit's default cut spacing breaks its rules; V6 cuts stand too close at the
+# default (V6.S.1-2-3 in the same run)
+set cut_pitch_m6_m7 0.078
 set cut_pitch_stack 0.114
 set cut_pitch_m8_m9 0.114
 
