@@ -1314,6 +1314,32 @@ cells because of the merge control's queues and tables, the staging buffers
 and the lane registers.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 05b915b, with ``MISSES`` = 96. From then on an RTL
+change needs a reason from a report, a review or a failing test, written in its
+commit message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - At freeze
+   * - ``MISSES``
+     - 96
+   * - Partition outline
+     - 166.806 x 42.390 um, placed at 58% starting utilization
+   * - Die outline
+     - 313.254 x 384.480 um, aspect 1:1.23
+   * - Die area
+     - 120,440 um2
+
+The top's logic is 83,183 cells at freeze against the 81,000 that the sign-off
+size limit allows, and the aspect is 1:1.23 against the planned 1:2. Both are
+open and listed with the sign-off misses.
+
 Protocol models
 ---------------
 

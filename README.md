@@ -13,43 +13,44 @@ the eight partitions in one column and the staging buffers and arbiter in the ea
 
 ## Status
 
-The design is not signed off, and RTL freeze has not been declared. Closed so far:
+The design is not signed off. RTL freeze is declared at commit 05b915b with `MISSES` = 96, a
+partition outline of 166.806 x 42.390 um and a die of 313.254 x 384.480 um (120,440 um2), as the
+specification's section on RTL freeze states. Closed so far:
 
 - The RTL and the self-checking testbench at full size; all twelve bench runs pass, and the mutant
-  bars are met at both levels (28 of 30, and 20 or 19 of 20 in control logic).
+  bars are met at both levels (28 of 30, and 20 or 19 of 20 in control logic). Coverage is in CI.
 - The protocol models (`make model`), which pass and catch every planted fault.
-- The bank, routed with zero DRC; its whole sign-off run passed every layout, timing, power and deck
-  check (run 004). Its bench, coverage and mutant checks are open with the top's bench.
-- The top, routed by the committed flow with zero DRC and +2.2 ps of setup slack at SS after its ECO
-  stage (run 007), on a compact merge-control floorplan (run 005).
+- The bank: its whole sign-off run gives SIGNOFF PASS (run at ada07bf, figures in
+  `runs/signoff.csv`).
+- The top, routed at full size with zero DRC markers and GDS, at +19.3 ps of setup slack at SS and
+  +6.6 ps of hold slack at FF after its ECO stage (flow build of bffdf20).
 
 Open:
 
-- The top has not been run through the sign-off command, and flat timing across the hierarchy has
-  not been run on sign-off parasitics.
+- The top's whole sign-off run: its figures and misses are in `runs/` and `signoff/pending`.
+- The top's logic is 83,183 cells against the 81,000 that the sign-off size limit allows.
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
-- The top's synthesized netlist is 83,760 cells, above the 81,000 that 1.5 times the locked planned
-  size allows.
-- Mutant and coverage bars, the flat timing across the hierarchy, the second revision and the
-  hand-off views.
-
-signoff/pending lists each open item that the checks see, with its figure.
+- The pipeline model checks an earlier merge-control scheme (rows MC-5 to MC-8 of the design
+  review). A rewrite toward the final scheme is not finished, and a deadlock that the rewrite showed
+  (a late park that needs a slot while every slot holds a waiting group) is not yet traced to the
+  model or to the RTL.
+- The second revision.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps at sign-off; top +2.2 ps in the flow after the ECO stage | 004 at 55e1f16; 007 at 80e797b |
-| hold at FF | met | bank +7.1 ps at sign-off; top +6.7 ps in the flow | 004; 007 |
+| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps at sign-off; top +19.3 ps in the flow after the ECO stage | 004 at 55e1f16; flow build of bffdf20 |
+| hold at FF | met | bank +7.1 ps at sign-off; top +6.6 ps in the flow | 004; flow build of bffdf20 |
 | fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency` at 80e797b |
 | sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload` at 80e797b |
-| SLVT share | at most 28% of cells | bank 1.5%, top 16.1% of its own cells | 004; 007 |
+| SLVT share | at most 28% of cells | bank 1.5%, top 20.6% of its own cells | 004; flow build of bffdf20 |
 | partition starting utilization | 58% | 58.0% | 001 |
 | channels between partitions | at most 10 um | 5.13 um | 007 |
 | outline, width to height | about 1:2 | 1:1.23 (313.3 x 384.5 um) | 005, 007 |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top not run | 004 |
-| router DRC | none | bank 0, top 0 | 004; 007 |
-| cells | planned 34,000 a bank, 27,000 top | bank 17,279, top 83,760 (synthesis) | 003; 007 |
+| router DRC | none | bank 0, top 0 | 004; flow build of bffdf20 |
+| cells | planned 34,000 a bank, 27,000 top | bank 17,279, top 83,183 (sign-off count) | 003; top sign-off run at bffdf20 |
 
 Figures through the SRAMs rest on their typical-only timing view and are estimates. Run records and
 the table of runs are in `runs/`.
