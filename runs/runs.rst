@@ -97,3 +97,14 @@ passes through it is an estimate.
      - not routed
      - not recorded
      - 008-bank-congestion
+   * - 009
+     - bffdf20
+     - wib_top
+     - routed, ECO, GDS, whole sign-off run
+     - +19.3
+     - 0
+     - +6.6 (FF)
+     - not recorded
+     - 0
+     - 15,609
+     - 009-top-signoff
