@@ -27,4 +27,9 @@ SLVT share of the top's cells   16.1%             20.6%
 
 The second whole run, at bffdf20 with ``signoff run signoff/wib_top.toml -j 6``, passed lock,
 design, structure, bench, equivalence (scan held off), coverage, placement, gate-level simulation,
-grid, crossings, mutants, rtl and macros, and failed size at 83,183 logic cells against 81,000.
+grid, crossings, mutants, rtl, macros, electrical, parasitics, slack (48 of 48 items, the partitions
+timed by their Liberty views), corners and power, and failed size at 83,183 logic cells against
+81,000. It had not reported IR drop, routing, DRC, LVS, clocks, the constraint checks, levels, goals
+or faults when these figures were written, after 100 minutes, so those checks are not known for
+bffdf20, and whether the LVS well failure of the first run remains is not known. The power and IR
+figures of the partitions rest on their Liberty views only.

@@ -27,7 +27,11 @@ specification's section on RTL freeze states. Closed so far:
 
 Open:
 
-- The top's whole sign-off run: its figures and misses are in `runs/` and `signoff/pending`.
+- The top's whole sign-off run at bffdf20 (run 009): it passed bench, equivalence, coverage, gate-level
+  simulation, mutants, slack and power among others and failed size; IR drop, DRC, LVS, clocks and the
+  constraint checks had not reported when the figures were written. The first run found 1,672
+  n-wells inside the partitions that reach no tap, although the bank's own run passes, with the cause
+  not found.
 - The top's logic is 83,183 cells against the 81,000 that the sign-off size limit allows.
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
 - The pipeline model checks an earlier merge-control scheme (rows MC-5 to MC-8 of the design
