@@ -14,7 +14,8 @@ set slow_libs $::env(SLOW_LIBS)
 set fast_libs $::env(FAST_LIBS)
 set rc_script $::env(KIT_DIR)/setRC.tcl
 set site asap7sc7p5t
-set tap_cell TAPCELL_ASAP7_75t_L
+# the partitions' tap, since the top's well check finds only the tap masters that the top itself places
+set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 
 # floorplan, in um
