@@ -640,17 +640,22 @@ module wib_merge_control
     end
   end
 
-  // one line for each of the MISSES values, from two predecoded halves
-  function automatic logic [MISSES-1:0] decode(input logic [6:0] value);
-    logic [7:0] high;
-    logic [15:0] low;
-    logic [MISSES-1:0] lines;
-    high = 8'b1 << value[6:4];
-    low = 16'b1 << value[3:0];
+  // a row read through its group of 16 rows, then the group; an ID at or above MISSES reads as not waiting
+  localparam int GROUP_ROWS = 16;
+  localparam int GROUPS = MISSES / GROUP_ROWS;
+  localparam int GROUP_W = MISS_W - $clog2(GROUP_ROWS);
+
+  function automatic logic [SLOT_W:0] read_row(input logic [MISS_W-1:0] key, input logic [MISSES-1:0] flag, input logic [MISSES-1:0][SLOT_W-1:0] slot);
+    logic [GROUPS-1:0][GROUP_ROWS-1:0][SLOT_W:0] rows;
+    logic [(1 << GROUP_W)-1:0][SLOT_W:0] in_group;
     for (int r = 0; r < MISSES; r++) begin
-      lines[r] = high[r / 16] && low[r % 16];
+      rows[r / GROUP_ROWS][r % GROUP_ROWS] = {flag[r], slot[r]};
     end
-    return lines;
+    in_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      in_group[g] = rows[g][key[MISS_W-GROUP_W-1:0]];
+    end
+    return in_group[key[MISS_W-1:MISS_W-GROUP_W]];
   endfunction
 
   // the first unfilled miss of the record that may be head at the next edge, and the key of the extra
@@ -659,19 +664,13 @@ module wib_merge_control
   always_comb begin
     for (int q = 0; q <= LANES; q++) begin
       logic [MISS_W-1:0] key;
-      logic [MISSES-1:0] line;
       logic row_hit;
       logic [SLOT_W-1:0] row_value;
       logic write_hit;
       logic [SLOT_W-1:0] write_value;
       logic clear_hit;
       key = (q < LANES) ? next_miss[q] : ask_key;
-      line = decode(key);
-      row_hit = |(line & row_waiting);
-      row_value = '0;
-      for (int id = 0; id < MISSES; id++) begin
-        row_value = row_value | (row_slot[id] & {SLOT_W{line[id]}});
-      end
+      {row_hit, row_value} = read_row(key, row_waiting, row_slot);
       write_hit = 1'b0;
       write_value = '0;
       for (int w = 0; w < WRITES; w++) begin
@@ -897,13 +896,7 @@ module wib_merge_control
   always_comb begin
     next_fill_id = queue_head_valid ? queue_head_fill_id : fill_key;
     for (int k = 0; k < 2; k++) begin
-      logic [MISSES-1:0] line;
-      line = decode(next_fill_id[k]);
-      look_waiting[k] = |(line & table_waiting);
-      look_slot[k] = '0;
-      for (int id = 0; id < MISSES; id++) begin
-        look_slot[k] = look_slot[k] | (table_slot[id] & {SLOT_W{line[id]}});
-      end
+      {look_waiting[k], look_slot[k]} = read_row(next_fill_id[k], table_waiting, table_slot);
     end
   end
 
