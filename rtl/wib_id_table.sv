@@ -18,17 +18,18 @@ module wib_id_table
   input  logic [SLOT_W-1:0]                  merge_from,
   input  logic [SLOT_W-1:0]                  merge_to,
 
-  // the rows, and the table with the writes applied
+  // the rows, the rows that the merge moves, and the slot that each write stores
   output logic [MISSES-1:0]                  waiting,
   output logic [MISSES-1:0][SLOT_W-1:0]      slot,
-  output logic [MISSES-1:0]                  next_waiting,
-  output logic [MISSES-1:0][SLOT_W-1:0]      next_slot
+  output logic [MISSES-1:0]                  moved,
+  output logic [WRITES-1:0][SLOT_W-1:0]      write_value
 );
 
+  logic [MISSES-1:0]             next_waiting;
+  logic [MISSES-1:0][SLOT_W-1:0] next_slot;
   logic [MISSES-1:0]             row_load;
   logic [MISSES-1:0]             row_clk;
   logic [WRITES-1:0][MISSES-1:0] write_line;
-  logic [WRITES-1:0][SLOT_W-1:0] write_value;
   logic [MISSES-1:0]             clear_line;
 
   // one line for each of the MISSES values, from two predecoded halves
@@ -58,7 +59,6 @@ module wib_id_table
     for (int id = 0; id < MISSES; id++) begin
       logic written;
       logic cleared;
-      logic moved;
       logic [SLOT_W-1:0] value;
       written = 1'b0;
       value = '0;
@@ -67,16 +67,16 @@ module wib_id_table
         value = value | (write_value[w] & {SLOT_W{write_line[w][id]}});
       end
       cleared = clear_line[id];
-      moved = merge_valid && (slot[id] == merge_from);
+      moved[id] = merge_valid && (slot[id] == merge_from);
       next_waiting[id] = written || (!cleared && waiting[id]);
       if (written) begin
         next_slot[id] = value;
-      end else if (moved) begin
+      end else if (moved[id]) begin
         next_slot[id] = merge_to;
       end else begin
         next_slot[id] = slot[id];
       end
-      row_load[id] = !rst_n || written || cleared || moved;
+      row_load[id] = !rst_n || written || cleared || moved[id];
     end
   end
 

@@ -172,8 +172,8 @@ module wib_merge_control
   // tables
   logic [MISSES-1:0]              row_waiting;
   logic [MISSES-1:0][SLOT_W-1:0]  row_slot;
-  logic [MISSES-1:0]              table_waiting;
-  logic [MISSES-1:0][SLOT_W-1:0]  table_slot;
+  logic [MISSES-1:0]              row_moved;
+  logic [WRITES-1:0][SLOT_W-1:0]  row_write_value;
   logic [MISSES-1:0]              count_one;
   logic [MISSES-1:0]              count_two;
   logic [MISSES-1:0]              count_zero;
@@ -379,8 +379,8 @@ module wib_merge_control
     .merge_to     (merged_to_id),
     .waiting      (row_waiting),
     .slot         (row_slot),
-    .next_waiting (table_waiting),
-    .next_slot    (table_slot)
+    .moved        (row_moved),
+    .write_value  (row_write_value)
   );
 
   wib_slot_table #(
@@ -891,12 +891,39 @@ module wib_merge_control
     end
   end
 
-  // fills of the group next in line, looked up one cycle before it opens; while a group's parks are in
-  // decision, the state of its fills is kept current like that of the heads
+  // fills of the group next in line, looked up one cycle before it opens, in the table as it stands after
+  // this cycle's writes, clears and merge; while a group's parks are in decision, the state of its fills is
+  // kept current like that of the heads
   always_comb begin
     next_fill_id = queue_head_valid ? queue_head_fill_id : fill_key;
     for (int k = 0; k < 2; k++) begin
-      {look_waiting[k], look_slot[k]} = read_row(next_fill_id[k], table_waiting, table_slot);
+      logic [MISS_W-1:0] key;
+      logic row_hit;
+      logic [SLOT_W-1:0] row_value;
+      logic [SLOT_W:0] moved_read;
+      logic write_hit;
+      logic [SLOT_W-1:0] write_value;
+      logic clear_hit;
+      key = next_fill_id[k];
+      {row_hit, row_value} = read_row(key, row_waiting, row_slot);
+      moved_read = read_row(key, row_moved, row_slot);
+      write_hit = 1'b0;
+      write_value = '0;
+      for (int w = 0; w < WRITES; w++) begin
+        if (written_valid[w] && (written_id[w] == key)) begin
+          write_hit = 1'b1;
+          write_value = write_value | row_write_value[w];
+        end
+      end
+      clear_hit = (cleared_valid[0] && (cleared_id[0] == key)) || (cleared_valid[1] && (cleared_id[1] == key));
+      look_waiting[k] = write_hit || (!clear_hit && row_hit);
+      if (write_hit) begin
+        look_slot[k] = write_value;
+      end else if (moved_read[SLOT_W]) begin
+        look_slot[k] = merged_to_id;
+      end else begin
+        look_slot[k] = row_value;
+      end
     end
   end
 
