@@ -152,9 +152,6 @@ module wib_merge_control
   logic                           merged_valid;
   logic [SLOT_W-1:0]              merged_from;
   logic [SLOT_W-1:0]              merged_to;
-  logic                           merged_before;
-  logic [SLOT_W-1:0]              before_from;
-  logic [SLOT_W-1:0]              before_to;
   logic                           merged_valid_id;
   logic [SLOT_W-1:0]              merged_from_id;
   logic [SLOT_W-1:0]              merged_to_id;
@@ -166,7 +163,6 @@ module wib_merge_control
   logic [SEGMENTS-1:0][1:0]       created_count;
   logic                           grown_valid;
   logic [SLOT_W-1:0]              grown_slot;
-  logic [1:0]                     dropped_valid;
   logic [1:0][SLOT_W-1:0]         dropped_slot;
 
   // tables
@@ -280,11 +276,9 @@ module wib_merge_control
   logic [CANDIDATES-1:0][LANES-1:0] offer_banks;
   logic [CANDIDATES-1:0]          offer_sent;
   logic [3:0]                     wait_valid;
-  logic [3:0][SLOT_W-1:0]         wait_slot;
-  logic [3:0][MISS_W-1:0]         wait_miss;
+  logic [1:0][SLOT_W-1:0]         wait_slot;
+  logic [1:0][MISS_W-1:0]         wait_miss;
   logic [1:0]                     check_valid;
-  logic [1:0][SLOT_W-1:0]         check_slot;
-  logic [1:0][MISS_W-1:0]         check_miss;
   logic [1:0]                     recheck_valid;
   logic [1:0][SLOT_W-1:0]         recheck_slot;
   logic [1:0][MISS_W-1:0]         recheck_miss;
@@ -397,7 +391,7 @@ module wib_merge_control
     .merge_valid  (merged_valid_count),
     .merge_from   (merged_from_count),
     .merge_to     (merged_to_count),
-    .drop_valid   (dropped_valid),
+    .drop_valid   (cleared_valid),
     .drop_slot    (dropped_slot),
     .count_one    (count_one),
     .count_two    (count_two),
@@ -417,8 +411,8 @@ module wib_merge_control
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .set_valid      (wait_valid),
-    .set_slot       (wait_slot),
-    .set_miss       (wait_miss),
+    .set_slot       ({wait_slot, dropped_slot}),
+    .set_miss       ({wait_miss, cleared_id}),
     .occupied       (occupied),
     .short          (~credit_one),
     .pick_valid     (pick_valid),
@@ -522,7 +516,7 @@ module wib_merge_control
   end
 
   // a slot kept for the next cycle follows this cycle's merge, and the last cycle's merge, which the rows
-  // read for a new head did not yet hold
+  // read for a new head did not yet hold; the last cycle's merge is the one in the command register
   function automatic logic [SLOT_W-1:0] remap(input logic [SLOT_W-1:0] slot, input logic now_valid, input logic [SLOT_W-1:0] now_from, input logic [SLOT_W-1:0] now_to, input logic last_valid, input logic [SLOT_W-1:0] last_from, input logic [SLOT_W-1:0] last_to);
     logic [SLOT_W-1:0] moved;
     moved = (last_valid && (slot == last_from)) ? last_to : slot;
@@ -577,11 +571,11 @@ module wib_merge_control
         now_waiting[q][0] = waiting;
         now_slot[q][0] = slot;
         held_waiting[q] = waiting;
-        held_slot[q] = remap(slot, merged_valid, merged_from, merged_to, merged_before, before_from, before_to);
+        held_slot[q] = remap(slot, merged_valid, merged_from, merged_to, issued_merge_valid, issued_merge_from, issued_merge_to);
       end else begin
         kept_now_waiting[q - LANES] = waiting;
         kept_now_slot[q - LANES] = slot;
-        kept_held_slot[q - LANES] = remap(slot, merged_valid, merged_from, merged_to, merged_before, before_from, before_to);
+        kept_held_slot[q - LANES] = remap(slot, merged_valid, merged_from, merged_to, issued_merge_valid, issued_merge_from, issued_merge_to);
       end
     end
     for (int j = 0; j < LANES; j++) begin
@@ -973,7 +967,7 @@ module wib_merge_control
           single = single | written_single[w];
         end
       end
-      touched = (dropped_valid[0] && (dropped_slot[0] == early_slot[k])) || (dropped_valid[1] && (dropped_slot[1] == early_slot[k]));
+      touched = (cleared_valid[0] && (dropped_slot[0] == early_slot[k])) || (cleared_valid[1] && (dropped_slot[1] == early_slot[k]));
       touched = touched || (grown_valid && (grown_slot == early_slot[k]));
       touched = touched || (merged_valid && ((merged_from == early_slot[k]) || (merged_to == early_slot[k])));
       touched = touched || (issued_merge_valid && ((issued_merge_from == early_slot[k]) || (issued_merge_to == early_slot[k])));
@@ -1072,7 +1066,8 @@ module wib_merge_control
     late_take = offer_sent[3:2];
   end
 
-  // groups released but not issued wait in the release queue; their requests pass one register
+  // groups released but not issued wait in the release queue; their requests pass one register, and
+  // those of the fills in decision take their slot and ID from the fill writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wait_valid <= '0;
@@ -1081,11 +1076,9 @@ module wib_merge_control
     end else begin
       for (int c = 0; c < 2; c++) begin
         wait_valid[c] <= fill_release[c] && !offer_sent[c + 4];
-        wait_slot[c] <= fill_slot[c];
-        wait_miss[c] <= stage_fill_id[c];
         wait_valid[c + 2] <= recheck_valid[c] && count_zero[recheck_slot[c]];
-        wait_slot[c + 2] <= recheck_slot[c];
-        wait_miss[c + 2] <= recheck_miss[c];
+        wait_slot[c] <= recheck_slot[c];
+        wait_miss[c] <= recheck_miss[c];
       end
     end
   end
@@ -1100,9 +1093,6 @@ module wib_merge_control
       merged_valid <= 1'b0;
       merged_from <= '0;
       merged_to <= '0;
-      merged_before <= 1'b0;
-      before_from <= '0;
-      before_to <= '0;
       merged_valid_id <= 1'b0;
       merged_from_id <= '0;
       merged_to_id <= '0;
@@ -1150,9 +1140,6 @@ module wib_merge_control
       merged_valid <= merge_now;
       merged_from <= pair_slot_a;
       merged_to <= pair_slot_b;
-      merged_before <= merged_valid;
-      before_from <= merged_from;
-      before_to <= merged_to;
       merged_valid_id <= merge_now;
       merged_from_id <= pair_slot_a;
       merged_to_id <= pair_slot_b;
@@ -1169,35 +1156,29 @@ module wib_merge_control
     if (!rst_n) begin
       cleared_valid <= '0;
       cleared_id <= '0;
-      dropped_valid <= '0;
       dropped_slot <= '0;
     end else begin
       cleared_valid <= fill_acts;
       cleared_id <= stage_fill_id;
-      dropped_valid <= fill_acts;
       dropped_slot <= fill_slot;
     end
   end
 
   // fills whose group count was not known in time are checked once the counts hold them; a merge of the
-  // same cycle moves the check to the merged group
+  // same cycle moves the check to the merged group, and the slot and ID are those of the fill writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= '0;
-      check_slot <= '0;
-      check_miss <= '0;
       recheck_valid <= '0;
       recheck_slot <= '0;
       recheck_miss <= '0;
     end else begin
       check_valid <= fill_slow;
-      check_slot <= fill_slot;
-      check_miss <= stage_fill_id;
       recheck_valid <= check_valid;
       for (int k = 0; k < 2; k++) begin
-        recheck_slot[k] <= (merged_valid && (merged_from == check_slot[k])) ? merged_to : check_slot[k];
+        recheck_slot[k] <= (merged_valid && (merged_from == dropped_slot[k])) ? merged_to : dropped_slot[k];
       end
-      recheck_miss <= check_miss;
+      recheck_miss <= cleared_id;
     end
   end
 
