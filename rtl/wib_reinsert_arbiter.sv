@@ -58,7 +58,7 @@ module wib_reinsert_arbiter
   endfunction
 
   // age order of the next heads, worked out in this cycle for each head that may move up, so that the
-  // pick starts from registers
+  // pick starts from registers; two heads that both stay keep the order that they hold
   always_comb begin
     order_next = '0;
     for (int i = 0; i < BANKS; i++) begin
@@ -68,7 +68,7 @@ module wib_reinsert_arbiter
         logic [3:0] first;
         head_i = head_data[i][PAYLOAD_W +: ROB_W];
         head_j = head_data[j][PAYLOAD_W +: ROB_W];
-        first[0] = !rob_ahead(head_j, head_i);
+        first[0] = order[i][j];
         first[1] = !rob_ahead(head_j, refill_rob[i]);
         first[2] = !rob_ahead(refill_rob[j], head_i);
         first[3] = !rob_ahead(refill_rob[j], refill_rob[i]);
