@@ -19,6 +19,9 @@ specification's section on RTL freeze states. Closed so far:
 
 - The RTL and the self-checking testbench at full size; all twelve bench runs pass, and the mutant
   bars are met at both levels (28 of 30, and 20 or 19 of 20 in control logic). Coverage is in CI.
+  At 5f2ab2f the top's mutant run catches 26 of 30 and 18 of 20 in control logic, just above the bar
+  of 85%, and the survivors in the record and group queues, an entry-state register and the fills'
+  bank set have no test yet.
 - The protocol models (`make model`), which pass and catch every planted fault.
 - The bank: its whole sign-off run gives SIGNOFF PASS (run at ada07bf, figures in
   `runs/signoff.csv`).
@@ -32,7 +35,9 @@ Open:
   constraint checks had not reported when the figures were written. The first run found 1,672
   n-wells inside the partitions that reach no tap, although the bank's own run passes, with the cause
   not found.
-- The top's logic is 83,183 cells against the 81,000 that the sign-off size limit allows.
+- The top's logic is 79,921 cells at 5f2ab2f by the sign-off size check, within the 81,000 that the
+  limit allows (83,183 at bffdf20). That netlist has not been through the flow, equivalence or the
+  whole sign-off run, and its synthesis estimate misses the clock by 79 ps.
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
 - The pipeline model checks an earlier merge-control scheme (rows MC-5 to MC-8 of the design
   review). A rewrite toward the final scheme is not finished, and a deadlock that the rewrite showed
@@ -54,7 +59,7 @@ Open:
 | outline, width to height | about 1:2 | 1:1.23 (313.3 x 384.5 um) | 005, 007 |
 | static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top not run | 004 |
 | router DRC | none | bank 0, top 0 | 004; flow build of bffdf20 |
-| cells | planned 34,000 a bank, 27,000 top | bank 17,279, top 83,183 (sign-off count) | 003; top sign-off run at bffdf20 |
+| cells | planned 34,000 a bank, 27,000 top | bank 17,279, top 79,921 (sign-off count) | 003; top size check at 5f2ab2f |
 
 Figures through the SRAMs rest on their typical-only timing view and are estimates. Run records and
 the table of runs are in `runs/`.
