@@ -19,6 +19,9 @@ specification's section on RTL freeze states. Closed so far:
 
 - The RTL and the self-checking testbench at full size; all twelve bench runs pass, and the mutant
   bars are met at both levels (28 of 30, and 20 or 19 of 20 in control logic). Coverage is in CI.
+  At 5f2ab2f the top's mutant run catches 26 of 30 and 18 of 20 in control logic, just above the bar
+  of 85%, and the survivors in the record and group queues, an entry-state register and the fills'
+  bank set have no test yet.
 - The protocol models (`make model`), which pass and catch every planted fault.
 - The bank: its whole sign-off run gives SIGNOFF PASS (run at ada07bf, figures in
   `runs/signoff.csv`).
