@@ -1,6 +1,6 @@
 MODEL_SOURCE := $(dir $(lastword $(MAKEFILE_LIST)))
 MODEL_BUILD ?= /var/cache/wib/model
-MODEL_NAMES := wib_messages wib_pipeline
+MODEL_NAMES := wib_messages wib_pipeline wib_pipeline_merges
 
 .PHONY: model $(MODEL_NAMES:%=model-%)
 
@@ -9,15 +9,63 @@ model: $(MODEL_NAMES:%=model-%)
 # each checker takes four threads, so they run one after the other
 .NOTPARALLEL: model
 
+# the merge run of the pipeline model is a copy with four micro-ops, two walk credits a bank and the
+# merge_run switch set
+MERGE_RUN := -e 's/^  uops: 3;/  uops: 4;/' -e 's/^  entries: 4;/  entries: 5;/' \
+  -e 's/^  walk_depth: 1;/  walk_depth: 2;/' -e 's/^  merge_run: 0;/  merge_run: 1;/'
+model_file = $(if $(filter wib_pipeline_merges,$(1)),$(MODEL_BUILD)/wib_pipeline_merges.m,$(MODEL_SOURCE)$(1).m)
+
 # a checker that errs, misses a cover or runs past five minutes fails the target
 $(MODEL_NAMES:%=model-%): model-%:
 	mkdir -p $(MODEL_BUILD)
-	rumur --threads 4 --deadlock-detection stuttering --output $(MODEL_BUILD)/$*.c $(MODEL_SOURCE)$*.m
+	$(if $(filter wib_pipeline_merges,$*),sed $(MERGE_RUN) $(MODEL_SOURCE)wib_pipeline.m > $(MODEL_BUILD)/wib_pipeline_merges.m && grep -q '^  merge_run: 1;' $(MODEL_BUILD)/wib_pipeline_merges.m)
+	rumur --threads 4 --deadlock-detection stuttering --output $(MODEL_BUILD)/$*.c $(call model_file,$*)
 	cc -O2 -mcx16 -pthread -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c
-	@status=0; \
+	@status=0; start=$$(date +%s); \
 	timeout 300 $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ]; then echo "$*: ran past five minutes"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
 	  grep -v 'further liveness' $(MODEL_BUILD)/$*.log | tail -n 40; echo "$*: failed, see $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi; \
-	echo "$*: $$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$*.log | tr -s ' \t' ' ')"
+	echo "$*: $$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$*.log | tr -s ' \t' ' '), $$(( $$(date +%s) - start )) s wall"
+
+# planted faults: each planted copy of the pipeline model must stop on an error, not on the time limit;
+# faults 4 and 10 need the merge run's fourth micro-op
+PIPELINE_FAULTS := 1 2 3 5 6 7 8 9 11 12
+MERGE_FAULTS := 4 10
+
+# $(call plant,NAME,SED_ARGS): check a copy of the pipeline model edited by sed
+define plant
+name=$(MODEL_BUILD)/faults/$(1); \
+sed $(2) $(MODEL_SOURCE)wib_pipeline.m > $$name.m; \
+cmp -s $$name.m $(MODEL_SOURCE)wib_pipeline.m && { echo "$(1): not planted"; exit 1; }; \
+rumur --threads 4 --deadlock-detection stuttering --output $$name.c $$name.m > /dev/null && \
+cc -O2 -mcx16 -pthread -o $$name $$name.c || exit 1; \
+status=0; timeout 300 $$name > $$name.log 2>&1 || status=$$?; \
+if [ $$status -ne 124 ] && grep -q 'error(s) found' $$name.log; then \
+  echo "$(1): caught, $$(grep -m1 -E 'Assertion failed|Invariant|failed|error' $$name.log | sed 's/^[[:space:]]*//')"; \
+else \
+  echo "$(1): not caught, see $$name.log"; missed=1; \
+fi
+endef
+
+.PHONY: model-faults model-late-hazard
+
+model-faults:
+	@mkdir -p $(MODEL_BUILD)/faults
+	@missed=0; \
+	for n in $(PIPELINE_FAULTS); do \
+	  $(call plant,fault_$$n,-e "s/^  fault: 0;/  fault: $$n;/"); \
+	done; \
+	for n in $(MERGE_FAULTS); do \
+	  $(call plant,fault_$$n,$(MERGE_RUN) -e "s/^  fault: 0;/  fault: $$n;/"); \
+	done; \
+	exit $$missed
+
+# the model without the late-park guard must find the deadlock of a late park while every slot holds a
+# waiting group
+model-late-hazard:
+	@mkdir -p $(MODEL_BUILD)/faults
+	@missed=0; \
+	$(call plant,late_hazard,-e 's/^  late_guard: 1;/  late_guard: 0;/'); \
+	exit $$missed
