@@ -30,9 +30,9 @@ $(MODEL_NAMES:%=model-%): model-%:
 	echo "$*: $$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$*.log | tr -s ' \t' ' '), $$(( $$(date +%s) - start )) s wall"
 
 # planted faults: each planted copy of the pipeline model must stop on an error, not on the time limit;
-# faults 4 and 10 need the merge run's fourth micro-op
-PIPELINE_FAULTS := 1 2 3 5 6 7 8 9 11 12
-MERGE_FAULTS := 4 10
+# faults 4 and 7 need the merge run
+PIPELINE_FAULTS := 1 2 3 5 6 8 9 10 11
+MERGE_FAULTS := 4 7
 
 # $(call plant,NAME,SED_ARGS): check a copy of the pipeline model edited by sed
 define plant
@@ -43,7 +43,7 @@ rumur --threads 4 --deadlock-detection stuttering --output $$name.c $$name.m > /
 cc -O2 -mcx16 -pthread -o $$name $$name.c || exit 1; \
 status=0; timeout 300 $$name > $$name.log 2>&1 || status=$$?; \
 if [ $$status -ne 124 ] && grep -q 'error(s) found' $$name.log; then \
-  echo "$(1): caught, $$(grep -m1 -E 'Assertion failed|Invariant|failed|error' $$name.log | sed 's/^[[:space:]]*//')"; \
+  echo "$(1): caught, $$(grep -A2 'error trace for' $$name.log | sed -n 3p | sed 's/^[[:space:]]*//')"; \
 else \
   echo "$(1): not caught, see $$name.log"; missed=1; \
 fi

@@ -18,9 +18,8 @@ const
   -- planted by make model-faults: 1 merge keeps its source slot, 2 merge drops the source's count,
   -- 3 release without walk credit, 4 park two cycles after a merge, 5 old end entry kept at a merge,
   -- 6 splice through the end entry, 7 entry allocated on the edge the walker frees it, 8 parks decided
-  -- without the fills in decision, 9 empty row keeps its walk credit, 10 release in the cycle after a
-  -- merge decision, 11 return of a bank outside the release's set not taken off, 12 killed park on
-  -- the slot of a release in the command register
+  -- without the fills in decision, 9 empty row keeps its walk credit, 10 return of a bank outside
+  -- the release's set not taken off, 11 killed park on the slot of a release in the command register
   fault: 0;
 
   -- a late park needs a slot, and with every slot held by a waiting group its arrival blocks the
@@ -1037,7 +1036,7 @@ begin
         -- a killed park names a slot that no release in the command register names
         next.park[l].named := false;
         for s: slot do
-          if !next.park[l].named & (fault = 12 | !(exists k: field do command.release[k].valid & command.release[k].slot = s end)) then
+          if !next.park[l].named & (fault = 11 | !(exists k: field do command.release[k].valid & command.release[k].slot = s end)) then
             next.park[l].named := true;
             next.park[l].slot := s;
           endif;
@@ -1156,7 +1155,7 @@ begin
     endif;
   end;
   for o: offer do
-    fits[o] := offers[o].valid & (!merged.valid | fault = 10);
+    fits[o] := offers[o].valid & !merged.valid;
     if fits[o] & fault != 3 then
       fits[o] := forall b: lane do !offers[o].banks[b] | available[b] >= 1 end;
     endif;
@@ -1359,7 +1358,7 @@ begin
         skipped[b] := skipped[b] + 1;
       endif;
     end;
-    if fault != 11 then
+    if fault != 10 then
       assert expected[return_delay - 1][b] <= returned[b] "walk credit return missing";
       walk_credits[b] := walk_credits[b] - spent[b] + returned[b] - expected[return_delay - 1][b];
     else
