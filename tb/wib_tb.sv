@@ -2937,6 +2937,34 @@ module wib_tb;
     check_counters(1'b0);
   endtask
 
+  // a late park needs a ready slot, and every slot holds a waiting group whose fills arrive behind it
+  task automatic run_hazards();
+    wib_op ops[$];
+    wib_op filled[$];
+    wib_op late_op;
+    longint cycle;
+    begin_test("hazards late park while every slot holds a waiting group");
+    wait_idle();
+    for (int miss = 0; miss < MISSES; miss++) begin
+      ops.push_back(park(miss % BANKS, miss, miss));
+    end
+    wait_accepted(ops, 600);
+    wait_idle();
+    late_op = park(0, MISSES, MISSES);
+    wait_accepted('{late_op});
+    steps(4);
+    cycle = edge_count;
+    for (int pair = 0; pair < 4; pair++) begin
+      fill_two(2 * pair, 2 * pair + 1);
+      filled.push_back(ops[2 * pair]);
+      filled.push_back(ops[2 * pair + 1]);
+    end
+    filled.push_back(late_op);
+    wait_emitted(filled, 200);
+    end_test($sformatf("late park accepted by cycle %0d, eight fills from cycle %0d", late_op.accept_cycle, cycle));
+    drain(400);
+  endtask
+
   initial begin
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
@@ -3055,6 +3083,7 @@ module wib_tb;
       "cases": run_cases();
       "ordering": run_ordering();
       "models": run_models();
+      "hazards": run_hazards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
