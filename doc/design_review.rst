@@ -6,7 +6,7 @@ working concrete cases through it and recomputing its budgets. Each finding
 below gives the failing case, its severity, the fix in the design, and the
 test or run that covers it. Tests are named by the testbench run that holds
 them (workload, latency, random with seeds 1 to 3, reset_core, reset_axi,
-registers, review, cases, ordering and models) and by the title that the test
+registers, review, cases, ordering, models and hazards) and by the title that the test
 prints.
 
 Review of the plan
@@ -175,8 +175,10 @@ Protocol models
 
 The protocol models of Corbelo-WIB specification, section Protocol models,
 found the counterexamples MC-1 to MC-3. MC-4 is the set of the plan's faults
-that the models catch when they are planted. The rows from MC-5 on list where
-the final top RTL departs from the scheme that the pipeline model checks.
+that the models catch when they are planted. MC-5 to MC-8 list where the final
+top RTL departed from the scheme that the first pipeline model checked, and the
+rewritten model now follows the RTL in each. MC-9 is a deadlock that the
+rewritten model found in the RTL's scheme.
 
 .. list-table::
    :header-rows: 1
@@ -223,40 +225,62 @@ the final top RTL departs from the scheme that the pipeline model checks.
        releases without walk credit, a park in a merge cycle, an old end entry
        not freed at a merge, an entry allocated on the edge at which the
        walker frees it, a park decided without the fills, and an empty row
-       that keeps its walk credit.
+       that keeps its walk credit. The pipeline model of the final scheme adds
+       a return of a bank outside a release's set that is not taken off, and
+       a killed park on the slot of a release in the command register.
      - Serious
      - The fixes of the rows above. Each planted fault makes a model fail.
-     - message and pipeline models, each with the fault planted
+     - message model, and the pipeline model with each fault planted by
+       ``make model-faults``
    * - MC-5
-     - The pipeline model keeps the release queue in order. The RTL releases
+     - The pipeline model kept the release queue in order. The RTL releases
        waiting groups by slot number, ahead of late parks, which have a queue
        of their own, and of groups completed in the cycle.
      - Serious
-     - Open. The pipeline model checks the earlier scheme and must be
-       updated to the RTL's release order.
-     - bench runs only
+     - Fixed in the model, which now picks the lowest and highest waiting
+       slot one cycle ahead, then the late queue in order, then the fills in
+       decision.
+     - pipeline model, main and merge runs
    * - MC-6
-     - The pipeline model takes a walk credit from every bank for each
+     - The pipeline model took a walk credit from every bank for each
        release. The RTL takes one only from the banks that may hold a chain
        of the slot and discounts the other banks' returns.
      - Serious
-     - Open. The pipeline model checks the earlier scheme and must be
-       updated to the RTL's walk credits.
-     - bench runs only, assertions in the command pipe
+     - Fixed in the model, which keeps the banks of each slot as the command
+       pipe does and takes the other banks' returns off four cycles after the
+       command register.
+     - pipeline model, main and merge runs, planted faults 3, 9 and 10
    * - MC-7
-     - The pipeline model sends a merge with nothing else and the asking park
+     - The pipeline model sent a merge with nothing else and the asking park
        after it. The RTL sends the asking park into Y with the merge
        decision and the merge one cycle later, releases and merges through a
        relay register and parks without it.
      - Serious
-     - Open. The pipeline model checks the earlier scheme and must be
-       updated to the RTL's command timing.
-     - bench runs only, assertions in the merge control and the bank
+     - Fixed in the model, which has the command register, the relay, the
+       west-edge register and the merge register of the RTL.
+     - pipeline model, merge run, planted fault 4. A release in the cycle
+       after a merge decision is not reached at the model's size.
    * - MC-8
-     - The pipeline model decides each cycle's parks and fills in that cycle.
+     - The pipeline model decided each cycle's parks and fills in that cycle.
        The RTL decides them behind the arriving cycles, in steps, with one
        merge for each arrival and a park on two misses in a step of its own.
      - Serious
-     - Open. The pipeline model checks the earlier scheme and must be
-       updated to the RTL's decision order.
-     - bench runs only
+     - Fixed in the model, which decides arrivals in order from an arrival
+       queue, in steps, and the fills of an arrival in the cycle after its
+       last step. A second merge in one arrival needs three miss IDs and is
+       not reached.
+     - pipeline model, main and merge runs, planted fault 8
+   * - MC-9
+     - P1 on miss 0 waits in slot A. In one cycle lane 0 presents P2 on miss 1
+       and lane 1 a late park P3. The step gives P2 the last ready slot B, and
+       P3 finds none, so the step ends before it. The fills of 0 and 1 arrive
+       later and wait behind P3's arrival, whose parks are still in decision,
+       so no slot returns and P3 never gets one. In the RTL this needs every
+       miss ID below ``MISSES`` waiting in a group of its own when a late
+       park is decided. The arrival queue then fills with fills, and the
+       block stops.
+     - Serious
+     - Open. The RTL is frozen and has not been changed. The pipeline model
+       keeps late parks out of this case (``late_guard``).
+     - ``make model-late-hazard`` (the pipeline model without the guard
+       fails), bench run ``hazards``, a listed miss

@@ -1343,11 +1343,14 @@ open and listed with the sign-off misses.
 Protocol models
 ---------------
 
-The park, fill, merge and flush rules are model-checked in Murphi. One model
-covers the messages between the lanes, the merge control and the banks. The
-other covers the merge control and the bank pipeline cycle by cycle. Both run
-at the smallest size at which requests collide. ``make model`` runs both,
-compiles included, in 3 min 43 s on 4 threads.
+The park, fill, merge and flush rules are model-checked in Murphi with rumur.
+The message model covers the messages between the lanes, the merge control and
+the banks. The pipeline model covers the merge control of the final RTL and the
+bank pipeline cycle by cycle. It runs twice, as a main run and as a merge run
+with a fourth micro-op for the cycles around a merge, which ``make model``
+makes from the same source. Each run is at the smallest size at which requests
+collide. ``make model`` runs all three, compiles included, in about 11 min on
+4 threads on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -1363,13 +1366,20 @@ compiles included, in 3 min 43 s on 4 threads.
        3 micro-ops, park queues of 2, 5 entries a bank, walk lists of 2
      - 1,449,600
      - 7.4 million
-     - 105 s
-   * - Pipeline
-     - 2 lanes and banks, 2 miss IDs and slots, 4 micro-ops, park queues of 2,
-       6 entries a bank, walk lists of 2
-     - 371,991
-     - 4.0 million
-     - 102 s
+     - 159 s
+   * - Pipeline, main run
+     - 2 lanes and banks, 2 miss IDs, 2 slots in segments of one, 3
+       micro-ops, park queues of 1, 4 entries a bank, walk lists of 1, an
+       arrival queue of 1, a late queue of 1
+     - 753,616
+     - 3.6 million
+     - 156 s
+   * - Pipeline, merge run
+     - The main run with 4 micro-ops, 5 entries a bank and walk lists of 2,
+       without killed parks and without two fills in one cycle
+     - 1,020,695
+     - 5.0 million
+     - 208 s
 
 Both models reduce the state space by symmetry over micro-ops. The message
 model also reduces over lanes, miss IDs and slots, and the pipeline model over
@@ -1381,38 +1391,119 @@ Both models check the following in every state.
   it.
 - No killed micro-op is released, and none is released before all of its
   misses have filled since its first valid cycle.
-- Each micro-op carries the ID of the fill that completed its group, checked
-  against a separate reference of the groups.
 - No waiting bit stands for a miss that is not outstanding, the counts are
-  right, and no slot or entry leaks.
-- A message that the receiver does not expect is an error.
+  right, and no slot or entry leaks. In the pipeline model a miss whose fill
+  is still to be decided counts as outstanding.
+- A message or command that the receiver does not expect is an error.
 - Every micro-op can still leave the block.
 
-The pipeline model also checks that every chain is intact, that no entry is in
-two chains, that the free vector is exact and that no more entries are reserved
+The message model also checks that each micro-op carries the ID of the fill
+that completed its group, against a separate reference of the groups. The
+pipeline model checks that every chain is intact, that no entry is in two
+chains, that the free vector is exact and that no more entries are reserved
 than are free. It checks that the walker never reads an entry on the edge on
 which it is written, that a splice never meets the walker, that the walker
 reads only entries that hold a micro-op, and that parks keep their order within
-a chain. The top-to-bank rules of Corbelo-WIB interface are assertions in it.
-It finds deadlock by draining every state deterministically and detecting
-stuttering.
+a chain. The top-to-bank rules of Corbelo-WIB interface are assertions in it,
+and so are the RTL's own checks on walk credits, expected returns, picks, the
+release queue and the slot pool. From every state it drains the block without
+parks, filling every outstanding miss, and the drain must empty the block and
+return every walk credit within 48 cycles. The drain runs as one rule step,
+and its cycles are cycles of the ordinary rule, whose states are checked there.
 
-Every case that the models were written for is reached. These include a fill
-that meets a held park, the fill's travel up the spine, a flush that meets a
-held park, a park killed in the queue after its credit was used, a splice, two
-releases in one cycle, a splice while the walker streams (560 states, which
-needs four micro-ops), a park and a release of different slots in one cycle, a
-release to an idle walker, a walker stall, a merge into an empty row and a late
-park.
+The pipeline model follows the final RTL in the following.
 
-Each fault of the plan, planted in the models, is caught. These are a filled ID
-that stays bound to a merged group, a held park that ignores fills, a fill
-compared too early or too late on either side of a park's first valid cycle, a
-held park that ignores flushes, a merge that leaks its source slot or forgets
-its count, a release without walk credit, a park in a merge cycle, an old end
-entry not freed at a merge, a splice through an end entry, an entry allocated
-again on the edge at which the walker frees it, a park that the merge control
-decides without the fills, and an empty row that keeps its walk credit.
+- Arrivals. The records and fills of a cycle form an arrival. Arrivals are
+  decided in order, and one that comes while another is in decision waits in
+  the arrival queue. Ready is held low in the cycle after one waits.
+- Steps. Lanes go in lane order. A park on two misses goes alone, as the first
+  lane left, and not in the cycle after a merge. Late parks need room in the
+  late queue. A lane that needs a slot takes the ready slot of its rank among
+  the step's live lanes, one from each segment. No park is decided two cycles
+  after a merge, and at most one merge is decided for each arrival.
+- Fills. The fills of an arrival are decided in the cycle after its last step,
+  and an arrival of fills alone goes straight to the fill decision. A count is
+  known at once unless the slot changed in the cycle before, other than by the
+  single park that made it, or took part in a merge in the two cycles before.
+  Otherwise the fill is checked again two cycles later against the count as it
+  then stood.
+- Releases. Two a cycle, from the lowest and highest waiting slots chosen one
+  cycle ahead among those whose banks held credit, then from the late queue in
+  order, then from the fills in decision. None is decided in the cycle after a
+  merge decision.
+- Command pipe. The command register, the relay for releases and merges, the
+  bank's west-edge register, and the merge register one cycle behind the
+  decision. The banks that may hold a chain of each slot, walk credits taken
+  only from them, and the other banks' returns taken off four cycles after the
+  command register. A killed park names the lowest slot that no release in the
+  command register names.
+- Slot pool. A released slot returns while its release is in the command
+  register and a merged-away slot in the cycle after the merge decision. Each
+  segment holds its ready slot in a register and refills it in the next cycle.
+
+.. list-table:: What the models leave out
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Model
+     - Not modelled
+   * - Messages
+     - Cycles, since commands reach the banks in the deciding step and two
+       fills of one cycle are two steps. Credits are given eagerly. Flushes act
+       only at the lanes and queues, without ROB ages. No staging buffer,
+       arbiter or port, and no park with exactly one field outside the table.
+   * - Pipeline
+     - The lanes, which are abstracted into kinds of park at the merge
+       control: on one miss, on miss 0 and miss 1 in that order, late, and
+       killed. Two fills of one cycle come as fill0 = 0 and fill1 = 1.
+       The lookups of the heads' table state and of second misses, and the
+       corrections of the registered table writes, since the model keeps the
+       tables current. A park is therefore never held for a lookup. The
+       arrival queue's gaps, so an empty group for a held park opens only
+       when no arrival waits. Queues of one entry where the RTL has 32 (the
+       arrival queue, with fills kept out of a full queue), 16 (the late
+       queue) and 6 (the park queue). A second merge in one arrival, which
+       needs three miss IDs. Walker stalls, staging buffers, arbiter and
+       output registers, so a splice while the walker streams, which the
+       first pipeline model reached, is not reached. Killed entries in
+       chains, parks killed in the queue and release tags. A freed entry is
+       allocated from the next edge. A killed park when both slots are
+       released names no slot. Late parks are offered only while some miss of
+       the table is not outstanding after the cycle's parks
+       (``late_guard``), because the RTL deadlocks otherwise (below).
+
+Every case that the models were written for is reached in the pipeline model,
+among them a park and a release in one cycle, two releases in one cycle, a
+release taken at once by an idle walker, a merge into an empty row, a fill
+checked again after its count settles, a step that ends for want of a ready
+slot, parks held two cycles after a merge (merge run), a late park, releases
+from the release queue and from the late queue, a completed group that waits
+for its release and an arrival that waits for the decision.
+
+Each fault below, planted in the pipeline model by ``make model-faults``,
+makes it fail: a merge that keeps
+its source slot or drops its count, a release without walk credit, a park two
+cycles after a merge, an old end entry kept at a merge, a splice through an
+end entry, an entry allocated on the edge at which the walker frees it, parks
+decided without the fills in decision, an empty row that keeps its walk
+credit, a return of a bank outside a release's set that is not taken off, and
+a killed park on the slot of a release in the command register. A release in
+the cycle after a merge decision would need a fifth micro-op or a third miss
+ID and is not planted. The message model's planted faults of the plan (a
+filled ID bound to a merged group, and held parks that ignore fills or flushes
+or compare fills a cycle early or late) are planted by hand and were not run
+again with the rewrite.
+
+Late park with every slot held. A late park needs a ready slot. When every
+slot holds a group with a waiting miss, the step ends before the late park,
+and the fills of its arrival and of every later one wait behind it. No group
+completes and no slot returns, so the block stops, and fills that keep coming
+overflow the arrival queue. In the RTL this needs every miss ID below
+``MISSES`` waiting, each in a group of its own, when a late park is decided,
+for example a park with both fields outside the table after parks on all 96
+IDs. The pipeline model without ``late_guard`` finds it
+(``make model-late-hazard``), and the bench run ``hazards`` presents it to the
+RTL. It is listed in Corbelo-WIB design review as MC-9 and is open.
 
 The models found three counterexamples, A to C, which are listed with their
 rules and tests in Corbelo-WIB design review, section Protocol models. Writing
@@ -1481,28 +1572,5 @@ left open.
      - A park that its lane found killed changes no table.
      - The same.
 
-.. list-table:: What the models leave out
-   :header-rows: 1
-   :widths: 16 84
-
-   * - Model
-     - Not modelled
-   * - Messages
-     - Cycles, since commands reach the banks in the deciding step and two
-       fills of one cycle are two steps. Credits are given eagerly. Flushes act
-       only at the lanes and queues, without ROB ages. No staging buffer,
-       arbiter or port, and no park with exactly one field outside the table.
-   * - Pipeline
-     - The lanes, which are abstracted into kinds of park at the input of the
-       merge control. The command register stages, which are one stage. Walker
-       stalls outside bank 0. Staging buffers, arbiter and output registers.
-       Killed entries in chains, parks killed in the queue and release tags.
-       Slots are allocated lowest free first.
-
-The final top RTL orders its work by another internal scheme than the one that
-the pipeline model checks. It decides parks behind the arriving cycles, keeps
-late parks in a queue of their own, asks walk credits only of the banks that
-may hold a chain, sends a merge one cycle after its decision and releases
-waiting groups by slot number. The pipeline model must be updated to this
-scheme before the final RTL counts as model-checked. The bench runs the three
-counterexamples on the RTL as its run ``models``.
+The rewritten pipeline model checks the column of the final RTL, except in
+row 10, where it allocates a freed entry from the next edge.

@@ -17,9 +17,12 @@ The design is not signed off. RTL freeze is declared at commit 05b915b with `MIS
 partition outline of 166.806 x 42.390 um and a die of 313.254 x 384.480 um (120,440 um2), as the
 specification's section on RTL freeze states. Closed so far:
 
-- The RTL and the self-checking testbench at full size; all twelve bench runs pass, and the mutant
+- The RTL and the self-checking testbench at full size; twelve of the thirteen bench runs pass (run
+  `hazards` is a listed miss, below), and the mutant
   bars are met at both levels (28 of 30, and 20 or 19 of 20 in control logic). Coverage is in CI.
-- The protocol models (`make model`), which pass and catch every planted fault.
+- The protocol models (`make model`): the message model and the pipeline model of the final
+  merge-control scheme pass, and each of the eleven faults planted in the pipeline model makes it
+  fail (`make model-faults`).
 - The bank: its whole sign-off run gives SIGNOFF PASS (run at ada07bf, figures in
   `runs/signoff.csv`).
 - The top, routed at full size with zero DRC markers and GDS, at +19.3 ps of setup slack at SS and
@@ -34,10 +37,10 @@ Open:
   not found.
 - The top's logic is 83,183 cells against the 81,000 that the sign-off size limit allows.
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
-- The pipeline model checks an earlier merge-control scheme (rows MC-5 to MC-8 of the design
-  review). A rewrite toward the final scheme is not finished, and a deadlock that the rewrite showed
-  (a late park that needs a slot while every slot holds a waiting group) is not yet traced to the
-  model or to the RTL.
+- A deadlock of the RTL (row MC-9 of the design review): a late park that needs a slot while every
+  slot holds a waiting group blocks the fills behind it. The pipeline model finds it without its
+  guard (`make model-late-hazard`), and the bench run `hazards` is a listed miss. The RTL is frozen
+  and not changed.
 - The second revision.
 
 ## Targets and measured results
