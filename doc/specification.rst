@@ -1419,8 +1419,9 @@ The pipeline model follows the final RTL in the following.
 - Steps. Lanes go in lane order. A park on two misses goes alone, as the first
   lane left, and not in the cycle after a merge. Late parks need room in the
   late queue. A lane that needs a slot takes the ready slot of its rank among
-  the step's live lanes, one from each segment. No park is decided two cycles
-  after a merge, and at most one merge is decided for each arrival.
+  the step's parks that are not killed, one from each segment. No park is
+  decided two cycles after a merge, and at most one merge is decided for each
+  arrival.
 - Fills. The fills of an arrival are decided in the cycle after its last step,
   and an arrival of fills alone goes straight to the fill decision. A count is
   known at once unless the slot changed in the cycle before, other than by the
