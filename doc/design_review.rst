@@ -6,8 +6,9 @@ working concrete cases through it and recomputing its budgets. Each finding
 below gives the failing case, its severity, the fix in the design, and the
 test or run that covers it. Tests are named by the testbench run that holds
 them (workload, latency, random with seeds 1 to 3, reset_core, reset_axi,
-registers, review, cases, ordering, models and hazards) and by the title that the test
-prints.
+registers, review, cases, ordering and models, and the run hazards, which
+``make check-hazards`` runs apart from the sign-off bench) and by the title that
+the test prints.
 
 Review of the plan
 ------------------
@@ -283,4 +284,4 @@ rewritten model found in the RTL's scheme.
      - Open. The RTL is frozen and has not been changed. The pipeline model
        keeps late parks out of this case (``late_guard``).
      - ``make model-late-hazard`` (the pipeline model without the guard
-       fails), bench run ``hazards``, a listed miss
+       fails), bench run ``hazards`` (``make check-hazards``), a listed miss

@@ -1504,7 +1504,8 @@ overflow the arrival queue. In the RTL this needs every miss ID below
 for example a park with both fields outside the table after parks on all 96
 IDs. The pipeline model without ``late_guard`` finds it
 (``make model-late-hazard``), and the bench run ``hazards`` presents it to the
-RTL. It is listed in Corbelo-WIB design review as MC-9 and is open.
+RTL (``make check-hazards``, kept out of the sign-off bench because a run that
+fails on the unchanged RTL would also stop the mutant and gate-level checks). It is listed in Corbelo-WIB design review as MC-9 and is open.
 
 The models found three counterexamples, A to C, which are listed with their
 rules and tests in Corbelo-WIB design review, section Protocol models. Writing

@@ -44,7 +44,8 @@ Open:
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
 - A deadlock of the RTL (row MC-9 of the design review): a late park that needs a slot while every
   slot holds a waiting group blocks the fills behind it. The pipeline model finds it without its
-  guard (`make model-late-hazard`), and the bench run `hazards` is a listed miss. The RTL is frozen
+  guard (`make model-late-hazard`), and the bench run `hazards` (`make check-hazards`, in CI) is a
+  listed miss. The RTL is frozen
   and not changed.
 - The second revision.
 
