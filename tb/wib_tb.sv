@@ -2381,6 +2381,50 @@ module wib_tb;
       end_test($sformatf("worst %0d cycles from a fill outside bank 7", worst));
     end
 
+    // the record of the lane 2 park waits in its queue behind two arrivals of parks decided one a step,
+    // and the fill of the second closes that group while the record is there; twelve rounds take the
+    // record through every queue entry on both fill ports
+    begin_test("case 6 a fill before the first valid cycle meets no queued record");
+    for (int round = 0; round < 2 * PARK_DEPTH; round++) begin
+      wib_op old;
+      int miss;
+      int port;
+      miss = 20 + round % 4;
+      port = (round < PARK_DEPTH) ? 1 : 0;
+      wait_idle();
+      old = park(0, miss, miss);
+      wait_accepted('{old});
+      steps(5);
+      ops.delete();
+      more.delete();
+      for (int lane = 0; lane < BANKS; lane++) begin
+        if (lane != 2) begin
+          ops.push_back(make(lane, 60 + 2 * lane, 61 + 2 * lane));
+          more.push_back(make(lane, 76 + 2 * lane, 77 + 2 * lane));
+        end
+      end
+      present_together(ops, -1, -1, cycle);
+      present_together(more, (port == 0) ? miss : -1, (port == 1) ? miss : -1, cycle);
+      op = park(2, miss, MISSES + 2);
+      wait_accepted('{op});
+      wait_emitted('{old});
+      expect_tag('{old}, miss);
+      steps(30);
+      expect_waiting('{op});
+      fill_now(miss);
+      wait_emitted('{op});
+      expect_tag('{op}, miss);
+      for (int lane = 0; lane < BANKS; lane++) begin
+        if (lane != 2) begin
+          fill_two(60 + 2 * lane, 61 + 2 * lane);
+          fill_two(76 + 2 * lane, 77 + 2 * lane);
+        end
+      end
+      wait_emitted(ops);
+      wait_emitted(more);
+    end
+    end_test();
+
     run_bank_limits();
     check_counters(1'b0);
   endtask
