@@ -2425,6 +2425,36 @@ module wib_tb;
     end
     end_test();
 
+    // after a merge the bank's write address rests on the newest micro-op of the merged chain, whose
+    // killed bit must hold while the bank stays quiet; the flush spares the older chain of the slot
+    begin_test("case 7 a flush kills the newest park of a merged chain in a quiet bank");
+    for (int lane = 0; lane < BANKS; lane++) begin
+      wib_op spared;
+      wib_op newest;
+      wib_op joining;
+      wait_idle();
+      spared = park(lane, 32, 32);
+      wait_accepted('{spared});
+      newest = park(lane, 31, 31);
+      wait_accepted('{newest});
+      steps(3);
+      joining = park((lane + 1) % BANKS, 31, 32);
+      wait_accepted('{joining});
+      steps(8);
+      request_flush(int'(newest.rob) - 1);
+      step();
+      steps(8);
+      fill_two(31, 32);
+      wait_emitted('{spared});
+      expect_tag('{spared}, 32);
+      wait_idle();
+      if (newest.emitted || joining.emitted) begin
+        fail($sformatf("%s or %s came out after the flush of rob %0d", newest.describe(), joining.describe(),
+                       int'(newest.rob) - 1));
+      end
+    end
+    end_test();
+
     run_bank_limits();
     check_counters(1'b0);
   endtask
