@@ -199,7 +199,8 @@ check-clock-bad:
 	  echo "the clock check failed on the placed bank without finding it had no tree"; exit 1; \
 	fi
 
-# flat timing across the hierarchy from each level's sign-off extraction, one corner a session
+# flat timing across the hierarchy from each level's sign-off extraction, one corner a session; the
+# sign-off command names its extractions by the kit's corners (SS, FF)
 FLAT_SIGNOFF ?= $(BUILD)/signoff
 FLAT_TOP_NETLIST ?= $(FLAT_SIGNOFF)/wib_top/layout/final.v
 FLAT_BANK_NETLIST ?= $(FLAT_SIGNOFF)/wib_bank/layout/final.v
@@ -212,10 +213,11 @@ define flat_timing
 mkdir -p $(2) && failed=0 && \
 for run in $(1); do \
   mode=$${run%%:*}; corner=$${run##*:}; \
-  case $$corner in slow) libs="$(SLOW_LIBS)";; fast) libs="$(FAST_LIBS)";; *) echo "no corner $$corner"; exit 1;; esac; \
+  case $$corner in slow) libs="$(SLOW_LIBS)"; extraction=SS;; fast) libs="$(FAST_LIBS)"; extraction=FF;; \
+    *) echo "no corner $$corner"; exit 1;; esac; \
   FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_TOP=wib_top FLAT_PARTITION=wib_bank FLAT_CLOCKS=$(7) \
   FLAT_TOP_NETLIST=$(3) FLAT_PARTITION_NETLIST=$(4) \
-  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(5)) FLAT_PARTITION_SPEF=$(subst CORNER,$$corner,$(6)) \
+  FLAT_TOP_SPEF=$(subst CORNER,$$extraction,$(5)) FLAT_PARTITION_SPEF=$(subst CORNER,$$extraction,$(6)) \
   FLAT_LIBS="$$libs $(SRAM_LIB)" FLAT_SDC=constraints/wib_top.$$mode.sdc FLAT_REPORT=$(2)/$${mode}_$$corner.txt \
   $(PNR) -log $(2)/$${mode}_$$corner.log checks/flat_timing.tcl > /dev/null 2>&1 || failed=1; \
   grep -h "^flat timing\|^Error" $(2)/$${mode}_$$corner.log | tail -n 1; \

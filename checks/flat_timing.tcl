@@ -55,8 +55,12 @@ if {$partition_spef ne "none"} {
   }
 }
 
+# paths between registers only: the ports keep their budgets against the clock at the port
+# registers, which the sign-off command's port timing judges, whereas here the port clocks are ideal
+# beside a propagated tree of about 350 ps
+set registers [all_registers]
 proc worst {delay} {
-  set ends [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
+  set ends [find_timing_paths -from $::registers -to $::registers -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     error "flat timing: no constrained $delay path"
   }
@@ -69,6 +73,7 @@ set out [open $report_file w]
 puts $out "design $top, $partition instances [llength $instances], mode $mode, corner $corner"
 puts $out "netlists $top_netlist $partition_netlist"
 puts $out "parasitics $top_spef $partition_spef"
+puts $out "paths between registers; ports are left to the port budgets"
 close $out
 report_parasitic_annotation >> $report_file
 
@@ -83,8 +88,8 @@ if {!$found} {
 set annotation_ok [expr {$trial || $unannotated <= 0.01 * $drivers}]
 report_tns -max >> $report_file
 report_tns -min >> $report_file
-report_checks -path_delay max -group_path_count 5 -fields {slew capacitance input_pin} -digits 1 >> $report_file
-report_checks -path_delay min -group_path_count 5 -fields {slew capacitance input_pin} -digits 1 >> $report_file
+report_checks -from $registers -to $registers -path_delay max -group_path_count 5 -fields {slew capacitance input_pin} -digits 1 >> $report_file
+report_checks -from $registers -to $registers -path_delay min -group_path_count 5 -fields {slew capacitance input_pin} -digits 1 >> $report_file
 
 set met [expr {$setup >= 0 && $hold >= 0 && $annotation_ok}]
 set verdict [expr {$met ? "pass" : "fail"}]
