@@ -108,3 +108,14 @@ passes through it is an estimate.
      - 0
      - 15,609
      - 009-top-signoff
+   * - 010
+     - 3ee7277
+     - wib_top
+     - routed, ECO, GDS, whole sign-off run
+     - +5.1
+     - 0
+     - +1.7 (FF)
+     - not recorded
+     - 0
+     - 15,481
+     - 010-top-size-taps-deadlock

@@ -8,62 +8,65 @@ to the issue queue, four micro-ops a cycle. The block is built in ASAP7 at 1.2 G
 
 ![routed top](doc/images/wib_top.png)
 
-The routed top (run 007): the merge-control block at the south-west, lane logic along the west edge,
+The routed top (run 010): the merge-control block at the south-west, lane logic along the west edge,
 the eight partitions in one column and the staging buffers and arbiter in the east spine.
 
 ## Status
 
 The design is not signed off. RTL freeze is declared at commit 05b915b with `MISSES` = 96, a
 partition outline of 166.806 x 42.390 um and a die of 313.254 x 384.480 um (120,440 um2), as the
-specification's section on RTL freeze states. Closed so far:
+specification's section on RTL freeze states. The figures below come from the sign-off runs of run
+010: the bank's whole run at 54ba472 and the top's whole run at 3ee7277. Closed so far:
 
-- The RTL and the self-checking testbench at full size; twelve of the thirteen bench runs pass (run
-  `hazards` is a listed miss, below), and the mutant
-  bars are met at both levels (28 of 30, and 20 or 19 of 20 in control logic). Coverage is in CI.
-  At 5f2ab2f the top's mutant run catches 26 of 30 and 18 of 20 in control logic, just above the bar
-  of 85%, and the survivors in the record and group queues, an entry-state register and the fills'
-  bank set have no test yet.
+- The RTL and the self-checking testbench at full size. The twelve runs of the sign-off bench pass
+  at both levels, and the mutant bars are met (top 28 of 30 and 18 of 20 in control logic with the
+  bench cases 6 and 7, in a mutant run at 4bd2af6; bank 28 of 30 and 20 of 20). Coverage is in CI.
 - The protocol models (`make model`): the message model and the pipeline model of the final
   merge-control scheme pass, and each of the eleven faults planted in the pipeline model makes it
   fail (`make model-faults`).
-- The bank: its whole sign-off run gives SIGNOFF PASS (run at ada07bf, figures in
-  `runs/signoff.csv`).
-- The top, routed at full size with zero DRC markers and GDS, at +19.3 ps of setup slack at SS and
-  +6.6 ps of hold slack at FF after its ECO stage (flow build of bffdf20).
+- The bank: its whole sign-off run gives SIGNOFF PASS (run 010 at 54ba472, the bank's sources as
+  at ada07bf; figures in `runs/signoff.csv`).
+- The top: routed at full size with GDS, +5.1 ps of setup slack at SS and +1.7 ps of hold slack at
+  FF after its ECO stage and zero router markers (flow build of 3ee7277, repeated exactly by a CI
+  trial). Its whole sign-off run at 3ee7277 passed size (79,921 logic cells), LVS, DRC, slack (48 of
+  48), power, mutants, equivalence and gate-level simulation among others; IR drop, routing, clocks,
+  the constraint checks and levels had not reported after 175 minutes, when these figures were
+  written (run 010).
+- Flat timing across the hierarchy from the sign-off extractions, between registers: +12.4 ps
+  setup and +16.6 ps hold at SS, +6.0 ps hold at FF (3ee7277). Port paths are left to the sign-off
+  timing's budgets.
+- The project's own scripts on the top's routed build of 3ee7277: scan shift through all 37 chains,
+  the clock trees, the SLVT share, the floorplan and the four-state reset check pass.
 
 Open:
 
-- The top's whole sign-off run at bffdf20 (run 009): it passed bench, equivalence, coverage, gate-level
-  simulation, mutants, slack and power among others and failed size; IR drop, DRC, LVS, clocks and the
-  constraint checks had not reported when the figures were written. The first run found 1,672
-  n-wells inside the partitions that reach no tap, although the bank's own run passes, with the cause
-  not found.
-- The top's logic is 79,921 cells at 5f2ab2f by the sign-off size check, within the 81,000 that the
-  limit allows (83,183 at bffdf20). That netlist has not been through the flow, equivalence or the
-  whole sign-off run, and its synthesis estimate misses the clock by 79 ps.
-- The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
 - A deadlock of the RTL (row MC-9 of the design review): a late park that needs a slot while every
   slot holds a waiting group blocks the fills behind it. The pipeline model finds it without its
-  guard (`make model-late-hazard`), and the bench run `hazards` (`make check-hazards`, in CI) is a
-  listed miss. The RTL is frozen
-  and not changed.
+  guard (`make model-late-hazard`), and the bench run `hazards` (`make check-hazards`, in CI and
+  `make signoff`) fails on the RTL and is a listed miss. The RTL is frozen and not yet changed; a
+  fix that defers such a late park to a later group was tried on a branch that has not landed.
+- Four of the top's drawn mutants survive (three in the group queue's gap bookkeeping and one in
+  the fills' bank set), each a delay in a corner case that no bench run measures.
+- The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
+- The top's size margin is small: 79,921 logic cells against 81,000, and small RTL edits move the
+  synthesized count by several hundred cells.
 - The second revision.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps at sign-off; top +19.3 ps in the flow after the ECO stage | 004 at 55e1f16; flow build of bffdf20 |
-| hold at FF | met | bank +7.1 ps at sign-off; top +6.6 ps in the flow | 004; flow build of bffdf20 |
-| fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency` at 80e797b |
-| sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload` at 80e797b |
-| SLVT share | at most 28% of cells | bank 1.5%, top 20.6% of its own cells | 004; flow build of bffdf20 |
+| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps at sign-off; top slack check passes (48 of 48), +5.1 ps in the flow, +12.4 ps flat between registers | 004 at 55e1f16; run 010 at 3ee7277 |
+| hold at FF | met | bank +7.1 ps at sign-off; top slack check passes, +1.7 ps in the flow, +6.0 ps flat | 004; run 010 at 3ee7277 |
+| fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 010 at 3ee7277 |
+| sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 010 at 3ee7277 |
+| SLVT share | at most 28% of cells | bank 1.5%; top 14.6% of its own cells, 6.76% with the partitions | 004; run 010 at 3ee7277 |
 | partition starting utilization | 58% | 58.0% | 001 |
 | channels between partitions | at most 10 um | 5.13 um | 007 |
 | outline, width to height | about 1:2 | 1:1.23 (313.3 x 384.5 um) | 005, 007 |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top not run | 004 |
-| router DRC | none | bank 0, top 0 | 004; flow build of bffdf20 |
-| cells | planned 34,000 a bank, 27,000 top | bank 17,279, top 79,921 (sign-off count) | 003; top size check at 5f2ab2f |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top not reported | 004; run 010 |
+| router DRC | none | bank 0, top 0 | run 010 |
+| cells | planned 34,000 a bank, 27,000 top | bank 17,271, top 79,921 (sign-off count) | run 010 |
 
 Figures through the SRAMs rest on their typical-only timing view and are estimates. Run records and
 the table of runs are in `runs/`.
