@@ -3016,6 +3016,10 @@ module wib_tb;
     wib_op ops[$];
     wib_op filled[$];
     wib_op late_op;
+    wib_op last_op;
+    wib_op join_op;
+    wib_op own_op;
+    wib_op behind_op;
     longint cycle;
     begin_test("hazards late park while every slot holds a waiting group");
     wait_idle();
@@ -3035,7 +3039,47 @@ module wib_tb;
     end
     filled.push_back(late_op);
     wait_emitted(filled, 200);
+    expect_tag('{late_op}, MISSES);
+
+    // the bench's traffic does not know these misses, so the drain would not fill them
+    for (int pair = 4; pair < MISSES / 2; pair++) begin
+      fill_two(2 * pair, 2 * pair + 1);
+    end
+    wait_emitted(ops, 400);
     end_test($sformatf("late park accepted by cycle %0d, eight fills from cycle %0d", late_op.accept_cycle, cycle));
+
+    // the review's case: lane 0 takes the last slot beside the late park on lane 1, lanes 2 and 3 join
+    // waiting groups, one of them filled in its own cycle, and a later park waits behind the late park
+    begin_test("hazards late park beside the park that takes the last slot");
+    wait_idle();
+    ops.delete();
+    for (int miss = 0; miss < MISSES - 1; miss++) begin
+      ops.push_back(park(miss % BANKS, miss, miss));
+    end
+    wait_accepted(ops, 600);
+    wait_idle();
+    last_op = make(0, MISSES - 1, MISSES - 1);
+    late_op = make(1, MISSES, MISSES + 1);
+    join_op = make(2, 5, 5);
+    own_op = make(3, 6, 6);
+    present_timed('{last_op, late_op, join_op, own_op}, 6, 0, -1, 0, cycle);
+    behind_op = park(1, 7, 7);
+    wait_accepted('{behind_op});
+    wait_emitted('{own_op, ops[6], late_op}, 100);
+    expect_tag('{own_op, ops[6]}, 6);
+    expect_tag('{late_op}, MISSES + 1);
+    fill_two(5, 7);
+    wait_emitted('{join_op, ops[5], behind_op, ops[7]}, 100);
+    expect_tag('{join_op, ops[5]}, 5);
+    expect_tag('{behind_op, ops[7]}, 7);
+    for (int miss = 0; miss < MISSES; miss++) begin
+      if (miss < 5 || miss > 7) begin
+        fill_now(miss);
+      end
+    end
+    ops.push_back(last_op);
+    wait_emitted(ops, 400);
+    end_test($sformatf("four parks accepted in cycle %0d", cycle));
     drain(400);
   endtask
 
