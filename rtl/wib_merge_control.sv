@@ -232,6 +232,8 @@ module wib_merge_control
   logic                           pair_in_step;
   logic                           pair_acts;
   logic                           pair_deferred;
+  logic [LANES-1:0]               late_deferred;
+  logic [LANES-1:0]               deferred;
   logic                           merge_now;
   logic                           lane_final;
 
@@ -823,7 +825,11 @@ module wib_merge_control
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       needs_slot[j] = pending[j] && (is_late[j] || single_new[j] || (pair_lane[j] && pair_new));
-      block[j] = early_block[j] || (needs_slot[j] && rank_short[j]);
+      // a late park that finds no ready slot at all waits at the head of its queue for a later group,
+      // because every slot may hold a waiting group whose fill comes behind it. No later late park of the
+      // step is pushed then either, which the late queue's packing by offered lanes needs.
+      late_deferred[j] = pending[j] && is_late[j] && !early_block[j] && (available == '0);
+      block[j] = early_block[j] || (needs_slot[j] && rank_short[j] && !late_deferred[j]);
     end
     for (int j = 0; j < LANES; j++) begin
       logic stop;
@@ -838,7 +844,8 @@ module wib_merge_control
     merge_now = pair_in_step && pair_merge && !group_merged;
     pair_acts = pair_in_step && !pair_deferred;
     for (int j = 0; j < LANES; j++) begin
-      handled[j] = in_step[j] && !(pair_lane[j] && pair_deferred);
+      deferred[j] = (pair_lane[j] && pair_deferred) || late_deferred[j];
+      handled[j] = in_step[j] && !deferred[j];
     end
     lane_final = group_active && ((pending & ~in_step) == '0) && !merge_now;
   end
@@ -1233,7 +1240,7 @@ module wib_merge_control
     logic [7:0] chosen;
     arrive_fill_valid = fill_valid;
     arrived_empty = !(|record_valid) && !(|arrive_fill_valid);
-    popped = pending & ~(pair_lane & {LANES{pair_deferred}});
+    popped = pending & ~deferred;
     empty_ends = |(eligible_many | (head_eligible & ~popped));
     empty_stays = |head_eligible;
     ends = plan(1'b1, |group_fill_valid, empty_ends, queue_head_valid, queue_head_gap, queue_head_lanes, gap_pending, record_valid, arrived_empty);
