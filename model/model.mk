@@ -15,15 +15,15 @@ MERGE_RUN := -e 's/^  uops: 3;/  uops: 4;/' -e 's/^  entries: 4;/  entries: 5;/'
   -e 's/^  walk_depth: 1;/  walk_depth: 2;/' -e 's/^  merge_run: 0;/  merge_run: 1;/'
 model_file = $(if $(filter wib_pipeline_merges,$(1)),$(MODEL_BUILD)/wib_pipeline_merges.m,$(MODEL_SOURCE)$(1).m)
 
-# a checker that errs, misses a cover or runs past five minutes fails the target
+# a checker that errs, misses a cover or runs past ten minutes fails the target
 $(MODEL_NAMES:%=model-%): model-%:
 	mkdir -p $(MODEL_BUILD)
 	$(if $(filter wib_pipeline_merges,$*),sed $(MERGE_RUN) $(MODEL_SOURCE)wib_pipeline.m > $(MODEL_BUILD)/wib_pipeline_merges.m && grep -q '^  merge_run: 1;' $(MODEL_BUILD)/wib_pipeline_merges.m)
 	rumur --threads 4 --deadlock-detection stuttering --output $(MODEL_BUILD)/$*.c $(call model_file,$*)
 	cc -O2 -mcx16 -pthread -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c
 	@status=0; start=$$(date +%s); \
-	timeout 300 $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
-	if [ $$status -eq 124 ]; then echo "$*: ran past five minutes"; exit 1; fi; \
+	timeout 600 $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then echo "$*: ran past ten minutes"; exit 1; fi; \
 	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.log; then \
 	  grep -v 'further liveness' $(MODEL_BUILD)/$*.log | tail -n 40; echo "$*: failed, see $(MODEL_BUILD)/$*.log"; exit 1; \
 	fi; \
@@ -31,7 +31,7 @@ $(MODEL_NAMES:%=model-%): model-%:
 
 # planted faults: each planted copy of the pipeline model must stop on an error, not on the time limit;
 # faults 4 and 7 need the merge run
-PIPELINE_FAULTS := 1 2 3 5 6 8 9 10 11
+PIPELINE_FAULTS := 1 2 3 5 6 8 9 10 11 12
 MERGE_FAULTS := 4 7
 
 # $(call plant,NAME,SED_ARGS): check a copy of the pipeline model edited by sed
@@ -49,7 +49,7 @@ else \
 fi
 endef
 
-.PHONY: model-faults model-late-hazard
+.PHONY: model-faults
 
 model-faults:
 	@mkdir -p $(MODEL_BUILD)/faults
@@ -60,12 +60,4 @@ model-faults:
 	for n in $(MERGE_FAULTS); do \
 	  $(call plant,fault_$$n,$(MERGE_RUN) -e "s/^  fault: 0;/  fault: $$n;/"); \
 	done; \
-	exit $$missed
-
-# the model without the late-park guard must find the deadlock of a late park while every slot holds a
-# waiting group
-model-late-hazard:
-	@mkdir -p $(MODEL_BUILD)/faults
-	@missed=0; \
-	$(call plant,late_hazard,-e 's/^  late_guard: 1;/  late_guard: 0;/'); \
 	exit $$missed

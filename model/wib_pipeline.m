@@ -19,12 +19,9 @@ const
   -- 3 release without walk credit, 4 park two cycles after a merge, 5 old end entry kept at a merge,
   -- 6 splice through the end entry, 7 entry allocated on the edge the walker frees it, 8 parks decided
   -- without the fills in decision, 9 empty row keeps its walk credit, 10 return of a bank outside
-  -- the release's set not taken off, 11 killed park on the slot of a release in the command register
+  -- the release's set not taken off, 11 killed park on the slot of a release in the command register,
+  -- 12 late park without a ready slot ends the step instead of waiting for a later group
   fault: 0;
-
-  -- a late park needs a slot, and with every slot held by a waiting group its arrival blocks the
-  -- fills that would free one; 1 keeps the environment out of that case
-  late_guard: 1;
 
 type
   lane: 0..lanes-1;
@@ -324,26 +321,6 @@ begin
   case fill_1: return outstanding[1];
   else return outstanding[0] & outstanding[1];
   endswitch;
-end;
-
-function names(a: arrival; i: miss): boolean;
-begin
-  switch a
-  case one_0: return i = 0;
-  case one_1: return i = 1;
-  case both_01: return true;
-  else return false;
-  endswitch;
-end;
-
--- a late park is offered only while some miss of the table is not outstanding after the cycle's
--- parks, so that some slot is free or will be released without a fill
-function late_allowed(a0: arrival; a1: arrival): boolean;
-begin
-  if late_guard = 0 | (a0 != late & a1 != late) then
-    return true;
-  endif;
-  return exists i: miss do !outstanding[i] & !names(a0, i) & !names(a1, i) end;
 end;
 
 -- bank, one clock edge, on the commands in its west-edge register
@@ -781,6 +758,7 @@ var
   r: record_entry;
   pair_merge: boolean;
   pair_deferred: boolean;
+  late_deferred: bank_set;
   merge_now: boolean;
   merge_next: merge_command;
   lane_final: boolean;
@@ -939,6 +917,7 @@ begin
     block[l] := false;
     needs_slot[l] := false;
     rank[l] := earlier;
+    late_deferred[l] := false;
     undefine target[l];
     if pending[l] then
       r := records[l][0];
@@ -975,6 +954,9 @@ begin
       if needs_slot[l] then
         if rank[l] < ready_count then
           target[l] := ordered[rank[l]];
+        elsif late_record(r) & !block[l] & ready_count = 0 & fault != 12 then
+          -- every slot may hold a waiting group, so the late park waits for a later group
+          late_deferred[l] := true;
         else
           block[l] := true;
         endif;
@@ -985,6 +967,7 @@ begin
     endif;
   end;
   cover "step ends for want of a ready slot" exists l: lane do pending[l] & needs_slot[l] & rank[l] >= ready_count end;
+  cover "late park waits for a later group" exists l: lane do late_deferred[l] end;
 
   stop := bubble & fault != 4;
   for l: lane do
@@ -1020,7 +1003,7 @@ begin
   pair_deferred := pair_merge & group_merged;
   merge_now := pair_merge & !group_merged;
   for l: lane do
-    handled[l] := in_step[l] & !(pair_lane[l] & pair_deferred);
+    handled[l] := in_step[l] & !(pair_lane[l] & pair_deferred) & !late_deferred[l];
   end;
   lane_final := active & (forall l: lane do !pending[l] | in_step[l] end) & !merge_now;
 
@@ -1269,7 +1252,7 @@ begin
   end;
   arrival_empty := !arrival_lanes[0] & !arrival_lanes[1] & f = no_fill;
 
-  -- records of the group that stay, a deferred pair, meet the group's fills as it closes
+  -- records of the group that stay, a deferred pair or late park, meet the group's fills as it closes
   for l: lane do
     if handled[l] then
       pop_record(l);
@@ -1709,7 +1692,6 @@ ruleset a0: arrival; a1: arrival; f: fill_pair do
     can_arrive(0, a0) & can_arrive(1, a1) & arriving(a0, a1) <= idle_count() & can_fill(f)
     & (merge_run = 0 | (a0 != killed_park & a1 != killed_park & f != fill_01))
     & ((a0 = none & a1 = none & f = no_fill) | arrived < arrival_depth)
-    & late_allowed(a0, a1)
   ==>
   begin
     clock(a0, a1, f);
