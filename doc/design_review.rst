@@ -6,8 +6,7 @@ working concrete cases through it and recomputing its budgets. Each finding
 below gives the failing case, its severity, the fix in the design, and the
 test or run that covers it. Tests are named by the testbench run that holds
 them (workload, latency, random with seeds 1 to 3, reset_core, reset_axi,
-registers, review, cases, ordering and models, and the run hazards, which
-``make check-hazards`` runs apart from the sign-off bench) and by the title that
+registers, review, cases, ordering, models and hazards) and by the title that
 the test prints.
 
 Review of the plan
@@ -179,7 +178,7 @@ found the counterexamples MC-1 to MC-3. MC-4 is the set of the plan's faults
 that the models catch when they are planted. MC-5 to MC-8 list where the final
 top RTL departed from the scheme that the first pipeline model checked, and the
 rewritten model now follows the RTL in each. MC-9 is a deadlock that the
-rewritten model found in the RTL's scheme.
+rewritten model found in the RTL's scheme, fixed in the RTL after the freeze.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +280,14 @@ rewritten model found in the RTL's scheme.
        park is decided. The arrival queue then fills with fills, and the
        block stops.
      - Serious
-     - Open. The RTL is frozen and has not been changed. The pipeline model
-       keeps late parks out of this case (``late_guard``).
-     - ``make model-late-hazard`` (the pipeline model without the guard
-       fails), bench run ``hazards`` (``make check-hazards``), a listed miss
+     - Fixed. A late park that meets a step with no ready slot is deferred. It
+       stays at the head of its record queue, the lanes after it and the fills
+       of its arrival go on, and a later group decides it once a slot has
+       returned. Its fields are filled, so the fills it meets change neither
+       its class nor its tag. A slot kept back for late parks would leave a
+       park on the last new miss ID without one, and slots beyond
+       ``MISSES`` would enlarge every bank's miss table.
+     - pipeline model, main and merge runs with late parks offered in every
+       state, planted fault 12; hazards tests "late park while every slot
+       holds a waiting group" and "late park beside the park that takes the
+       last slot"

@@ -199,7 +199,10 @@ register, and each record is written into its lane's record queue. The merge
 control decides arrivals one at a time, in arrival order. The parks of an
 arrival are decided first, in one or more steps, and its fills in the cycle
 after its last step. An arrival without parks goes straight to the fill
-decision when that is free. An arrival that comes while an earlier one is still
+decision when that is free. A park that a step defers (a park that needs a
+second merge, or a late park without a ready slot) stays at the head of its
+record queue, meets the fills of its arrival and is decided with a later
+arrival or in an empty group that opens for it. An arrival that comes while an earlier one is still
 in decision waits in the arrival queue. A park is therefore handled after every
 fill accepted before its own cycle, and the lane's filled bits account for
 those fills from its first valid cycle on. It is handled before every fill
@@ -245,7 +248,8 @@ it. A lane cannot be decided in the following cases.
   that lacks one, such as the second miss of a park on two misses.
 - It needs a slot and the ready slots of the step are used up. A step offers
   at most eight ready slots, one from each segment, and a used segment offers
-  its next free slot from the following cycle.
+  its next free slot from the following cycle. A late park in a step with no
+  ready slot at all is deferred instead (see Late parks).
 - It is a late park and the late queue has no room for it.
 - A merge was decided in the cycle before, which stops a park on two misses, or
   two cycles before, which stops every park.
@@ -298,6 +302,17 @@ Late parks. A late park is a park whose fields have all filled before the
 merge control decides it. It takes a ready slot, is parked into it, and enters
 the late queue with the ID of the field that its tag names. Late parks leave
 the late queue in order.
+
+A late park that meets a step with no ready slot at all is deferred. It takes
+no slot, is not pushed to the late queue and stays at the head of its record
+queue, while the lanes after it are decided in the same or later steps and the
+fills of its arrival follow. It is decided again in a later group. Its fields
+are filled, so the fills it meets change neither its class nor its tag. The
+step cannot simply wait for a slot, because every slot may hold a group with a
+waiting miss whose fill comes after the late park. With ``MISSES`` slots and
+``MISSES`` miss IDs a park on a new ID always leaves some slot that returns
+without a further fill, but a late park names no new ID. This case is listed as MC-9 in
+Corbelo-WIB design review.
 
 Releases. Each cycle the merge control decides at most two releases (``rel0``
 and ``rel1``), to different slots, from these candidates in this order of
@@ -1349,8 +1364,9 @@ the banks. The pipeline model covers the merge control of the final RTL and the
 bank pipeline cycle by cycle. It runs twice, as a main run and as a merge run
 with a fourth micro-op for the cycles around a merge, which ``make model``
 makes from the same source. Each run is at the smallest size at which requests
-collide. ``make model`` runs all three, compiles included, in about 11 min on
-4 threads on a shared machine.
+collide. ``make model`` runs all three, compiles included. The figures below
+were taken on a shared machine, those of the message model on 4 threads and
+those of the pipeline model on 3 threads.
 
 .. list-table::
    :header-rows: 1
@@ -1371,15 +1387,15 @@ collide. ``make model`` runs all three, compiles included, in about 11 min on
      - 2 lanes and banks, 2 miss IDs, 2 slots in segments of one, 3
        micro-ops, park queues of 1, 4 entries a bank, walk lists of 1, an
        arrival queue of 1, a late queue of 1
-     - 753,616
-     - 3.6 million
-     - 156 s
+     - 839,990
+     - 4.1 million
+     - 203 s
    * - Pipeline, merge run
      - The main run with 4 micro-ops, 5 entries a bank and walk lists of 2,
        without killed parks and without two fills in one cycle
-     - 1,020,695
-     - 5.0 million
-     - 208 s
+     - 1,235,291
+     - 6.3 million
+     - 310 s
 
 Both models reduce the state space by symmetry over micro-ops. The message
 model also reduces over lanes, miss IDs and slots, and the pipeline model over
@@ -1419,7 +1435,8 @@ The pipeline model follows the final RTL in the following.
 - Steps. Lanes go in lane order. A park on two misses goes alone, as the first
   lane left, and not in the cycle after a merge. Late parks need room in the
   late queue. A lane that needs a slot takes the ready slot of its rank among
-  the step's parks that are not killed, one from each segment. No park is
+  the step's parks that are not killed, one from each segment. A late park in
+  a step without a ready slot is deferred to a later group. No park is
   decided two cycles after a merge, and at most one merge is decided for each
   arrival.
 - Fills. The fills of an arrival are decided in the cycle after its last step,
@@ -1469,15 +1486,13 @@ The pipeline model follows the final RTL in the following.
        first pipeline model reached, is not reached. Killed entries in
        chains, parks killed in the queue and release tags. A freed entry is
        allocated from the next edge. A killed park when both slots are
-       released names no slot. Late parks are offered only while some miss of
-       the table is not outstanding after the cycle's parks
-       (``late_guard``), because the RTL deadlocks otherwise (below).
+       released names no slot.
 
 Every case that the models were written for is reached in the pipeline model,
 among them a park and a release in one cycle, two releases in one cycle, a
 release taken at once by an idle walker, a merge into an empty row, a fill
 checked again after its count settles, a step that ends for want of a ready
-slot, parks held two cycles after a merge (merge run), a late park, releases
+slot, a late park deferred while both slots hold waiting groups, parks held two cycles after a merge (merge run), a late park, releases
 from the release queue and from the late queue, a completed group that waits
 for its release and an arrival that waits for the decision.
 
@@ -1487,25 +1502,24 @@ its source slot or drops its count, a release without walk credit, a park two
 cycles after a merge, an old end entry kept at a merge, a splice through an
 end entry, an entry allocated on the edge at which the walker frees it, parks
 decided without the fills in decision, an empty row that keeps its walk
-credit, a return of a bank outside a release's set that is not taken off, and
-a killed park on the slot of a release in the command register. A release in
+credit, a return of a bank outside a release's set that is not taken off, a
+killed park on the slot of a release in the command register, and a late park
+that ends its step for want of a slot instead of being deferred. A release in
 the cycle after a merge decision would need a fifth micro-op or a third miss
 ID and is not planted. The message model's planted faults of the plan (a
 filled ID bound to a merged group, and held parks that ignore fills or flushes
 or compare fills a cycle early or late) are planted by hand and were not run
 again with the rewrite.
 
-Late park with every slot held. A late park needs a ready slot. When every
-slot holds a group with a waiting miss, the step ends before the late park,
-and the fills of its arrival and of every later one wait behind it. No group
-completes and no slot returns, so the block stops, and fills that keep coming
-overflow the arrival queue. In the RTL this needs every miss ID below
-``MISSES`` waiting, each in a group of its own, when a late park is decided,
-for example a park with both fields outside the table after parks on all 96
-IDs. The pipeline model without ``late_guard`` finds it
-(``make model-late-hazard``), and the bench run ``hazards`` presents it to the
-RTL (``make check-hazards``, kept out of the sign-off bench because a run that
-fails on the unchanged RTL would also stop the mutant and gate-level checks). It is listed in Corbelo-WIB design review as MC-9 and is open.
+Late park with every slot held. Before late parks were deferred, a late park
+that found no ready slot ended its step. When every slot held a group with a
+waiting miss, the fills of its arrival and of every later one waited behind
+it, no slot returned and the block stopped. In the RTL this needs every miss
+ID below ``MISSES`` waiting, each in a group of its own, for example a park
+with both fields outside the table after parks on all 96 IDs. The pipeline
+model found it, and it now passes with late parks offered in every state. The
+bench run ``hazards`` presents the case to the RTL. It is listed in
+Corbelo-WIB design review as MC-9.
 
 The models found three counterexamples, A to C, which are listed with their
 rules and tests in Corbelo-WIB design review, section Protocol models. Writing
