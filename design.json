@@ -75,7 +75,8 @@
       "+test=review",
       "+test=cases",
       "+test=ordering",
-      "+test=models"
+      "+test=models",
+      "+test=hazards"
     ],
     "timescale": "1ns/1ps"
   },

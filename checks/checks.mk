@@ -1,6 +1,6 @@
 .PHONY: checks checks-bad check-scan-bank check-scan-top check-scan-bad check-xprop check-xprop-bad \
   check-slvt-bank check-slvt-top check-slvt-bad check-clock-bank check-clock-top check-clock-bad \
-  check-flat check-flat-missing flat-timing-trial check-hazards
+  check-flat check-flat-missing flat-timing-trial
 
 include tools/checks.mk
 
@@ -128,20 +128,6 @@ check-xprop-bad: $(XPROP_BAD)/rtl.done $(SRAM_MODEL) checks/xcheck_tb.sv
 	else \
 	  echo "the x check failed, but found no unknown output"; exit 1; \
 	fi
-
-# the bench run of the late-park deadlock (design review MC-9), kept out of the sign-off bench, where
-# a run that fails on the unchanged rtl would also stop the mutant and gate-level checks
-BENCH_TEST ?= hazards
-BENCH_LOG := $(CHECKS_BUILD)/bench_$(BENCH_TEST)/bench.log
-BENCH_FILES := tb/wib_reference.sv tb/wib_traffic.sv tb/wib_tb.sv
-check-hazards: $(RTL) $(SRAM_MODEL) $(BENCH_FILES)
-	@{ [ -n "$(XPROP_CELLS)" ] || { echo "no kit model of the clock gate"; false; }; } && mkdir -p $(dir $(BENCH_LOG)) && \
-	printf '%s\n' $(RTL) $(SRAM_MODEL) $(XPROP_CELLS) $(BENCH_FILES) > $(dir $(BENCH_LOG))bench.f && \
-	{ start=$$(date +%s); \
-	  $(call CHECK_BENCH_SIM,$(dir $(BENCH_LOG))bench.f,wib_tb,+test=$(BENCH_TEST) +period_ns=0.833,$(BENCH_LOG)); status=$$?; \
-	  grep -E "BENCH|rror" $(BENCH_LOG) | tail -n 20; \
-	  echo "bench run $(BENCH_TEST) $$(( $$(date +%s) - start )) s"; \
-	  [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(BENCH_LOG) | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(BENCH_LOG); }
 
 # share of slvt cells; the top counts each partition instance with the partition's own cells
 check-slvt-bank:

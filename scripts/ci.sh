@@ -43,7 +43,4 @@ step xprop make check-xprop
 step scan-bank make check-scan-bank
 step checks-bad make checks-bad
 
-# the bench run of the late-park deadlock, a listed miss while the rtl is frozen
-step hazards make check-hazards
-
 finish

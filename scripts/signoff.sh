@@ -20,7 +20,6 @@ step flat make check-flat
 step scan-bank make check-scan-bank
 step scan-top make check-scan-top
 step xprop make check-xprop
-step hazards make check-hazards
 step slvt-bank make check-slvt-bank
 step slvt-top make check-slvt-top
 step clock-bank make check-clock-bank

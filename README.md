@@ -17,14 +17,13 @@ The design is not signed off. RTL freeze is declared at commit 05b915b with `MIS
 partition outline of 166.806 x 42.390 um and a die of 313.254 x 384.480 um (120,440 um2), as the
 specification's section on RTL freeze states. Closed so far:
 
-- The RTL and the self-checking testbench at full size; twelve of the thirteen bench runs pass (run
-  `hazards` is a listed miss, below), and the mutant
+- The RTL and the self-checking testbench at full size; the thirteen bench runs pass, and the mutant
   bars are met at both levels (28 of 30, and 20 or 19 of 20 in control logic). Coverage is in CI.
   At 5f2ab2f the top's mutant run catches 26 of 30 and 18 of 20 in control logic, just above the bar
   of 85%, and the survivors in the record and group queues, an entry-state register and the fills'
   bank set have no test yet.
 - The protocol models (`make model`): the message model and the pipeline model of the final
-  merge-control scheme pass, and each of the eleven faults planted in the pipeline model makes it
+  merge-control scheme pass, and each of the twelve faults planted in the pipeline model makes it
   fail (`make model-faults`).
 - The bank: its whole sign-off run gives SIGNOFF PASS (run at ada07bf, figures in
   `runs/signoff.csv`).
@@ -42,11 +41,10 @@ Open:
   limit allows (83,183 at bffdf20). That netlist has not been through the flow, equivalence or the
   whole sign-off run, and its synthesis estimate misses the clock by 79 ps.
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
-- A deadlock of the RTL (row MC-9 of the design review): a late park that needs a slot while every
-  slot holds a waiting group blocks the fills behind it. The pipeline model finds it without its
-  guard (`make model-late-hazard`), and the bench run `hazards` (`make check-hazards`, in CI) is a
-  listed miss. The RTL is frozen
-  and not changed.
+- The fix of row MC-9 of the design review, made after the freeze: a late park that found no slot
+  while every slot held a waiting group blocked the fills behind it, and is now deferred to a later
+  group. The bench (run `hazards` included) and the pipeline model pass on it, but the top's mutant,
+  coverage, gate-level, equivalence and layout runs have not been repeated on this RTL.
 - The second revision.
 
 ## Targets and measured results
