@@ -4,6 +4,3 @@ CHECK_NETLIST_SIM = $(SIM_RUN) -nospecify -f $(1) --top $(2) --seed 1 --threads 
 
 # rtl in four states: $(call CHECK_RTL_SIM,FILES.f,TOP,LOG)
 CHECK_RTL_SIM = $(SIM_RUN) -f $(1) --top $(2) --seed 1 --threads $(THREADS) --build-threads $(THREADS) > $(3) 2>&1
-
-# the rtl bench on one run's plusargs: $(call CHECK_BENCH_SIM,FILES.f,TOP,PLUSARGS,LOG)
-CHECK_BENCH_SIM = $(SIM_RUN) -f $(1) --top $(2) --timescale 1ns/1ps --seed 1 --threads $(THREADS) --build-threads $(THREADS) $(3) > $(4) 2>&1
