@@ -75,8 +75,7 @@
       "+test=review",
       "+test=cases",
       "+test=ordering",
-      "+test=models",
-      "+test=hazards"
+      "+test=models"
     ],
     "timescale": "1ns/1ps"
   },

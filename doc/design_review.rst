@@ -6,8 +6,9 @@ working concrete cases through it and recomputing its budgets. Each finding
 below gives the failing case, its severity, the fix in the design, and the
 test or run that covers it. Tests are named by the testbench run that holds
 them (workload, latency, random with seeds 1 to 3, reset_core, reset_axi,
-registers, review, cases, ordering, models and hazards) and by the title that
-the test prints.
+registers, review, cases, ordering and models, where models also holds the
+hazards tests, which run alone as hazards) and by the title that the test
+prints.
 
 Review of the plan
 ------------------
@@ -288,6 +289,6 @@ rewritten model found in the RTL's scheme, fixed in the RTL after the freeze.
        park on the last new miss ID without one, and slots beyond
        ``MISSES`` would enlarge every bank's miss table.
      - pipeline model, main and merge runs with late parks offered in every
-       state, planted fault 12; hazards tests "late park while every slot
-       holds a waiting group" and "late park beside the park that takes the
-       last slot"
+       state, planted fault 12; models run, hazards tests "late park while
+       every slot holds a waiting group" and "late park beside the park that
+       takes the last slot"

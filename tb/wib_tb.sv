@@ -3200,7 +3200,11 @@ module wib_tb;
       "review": run_review();
       "cases": run_cases();
       "ordering": run_ordering();
-      "models": run_models();
+      // the sign-off bench takes at most twelve runs, so the models run also holds the hazards tests
+      "models": begin
+        run_models();
+        run_hazards();
+      end
       "hazards": run_hazards();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

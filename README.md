@@ -17,7 +17,8 @@ The design is not signed off. RTL freeze is declared at commit 05b915b with `MIS
 partition outline of 166.806 x 42.390 um and a die of 313.254 x 384.480 um (120,440 um2), as the
 specification's section on RTL freeze states. Closed so far:
 
-- The RTL and the self-checking testbench at full size; the thirteen bench runs pass, and the mutant
+- The RTL and the self-checking testbench at full size; the twelve bench runs pass (run `models` also holds
+  the `hazards` tests of row MC-9), and the mutant
   bars are met at both levels (28 of 30, and 20 or 19 of 20 in control logic). Coverage is in CI.
   At 5f2ab2f the top's mutant run catches 26 of 30 and 18 of 20 in control logic, just above the bar
   of 85%, and the survivors in the record and group queues, an entry-state register and the fills'
@@ -43,7 +44,7 @@ Open:
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
 - The fix of row MC-9 of the design review, made after the freeze: a late park that found no slot
   while every slot held a waiting group blocked the fills behind it, and is now deferred to a later
-  group. The bench (run `hazards` included) and the pipeline model pass on it, but the top's mutant,
+  group. The bench (the `hazards` tests included) and the pipeline model pass on it, but the top's mutant,
   coverage, gate-level, equivalence and layout runs have not been repeated on this RTL.
 - The second revision.
 
