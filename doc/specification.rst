@@ -1518,8 +1518,8 @@ it, no slot returned and the block stopped. In the RTL this needs every miss
 ID below ``MISSES`` waiting, each in a group of its own, for example a park
 with both fields outside the table after parks on all 96 IDs. The pipeline
 model found it, and it now passes with late parks offered in every state. The
-bench run ``hazards`` presents the case to the RTL. It is listed in
-Corbelo-WIB design review as MC-9.
+bench's hazards tests, which run in the models run, present the case to the
+RTL. It is listed in Corbelo-WIB design review as MC-9.
 
 The models found three counterexamples, A to C, which are listed with their
 rules and tests in Corbelo-WIB design review, section Protocol models. Writing

@@ -39,7 +39,9 @@ Open:
   n-wells inside the partitions that reach no tap, although the bank's own run passes, with the cause
   not found.
 - The top's logic is 79,921 cells at 5f2ab2f by the sign-off size check, within the 81,000 that the
-  limit allows (83,183 at bffdf20). That netlist has not been through the flow, equivalence or the
+  limit allows (83,183 at bffdf20). With the fix of row MC-9 the check gives 80,954 cells, against
+  80,292 for the RTL before the fix synthesized on the same machine, and logically equal forms of
+  the fix gave 81,121 and 82,119, so the margin of 46 cells is within the synthesis's spread. That netlist has not been through the flow, equivalence or the
   whole sign-off run, and its synthesis estimate misses the clock by 79 ps.
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
 - The fix of row MC-9 of the design review, made after the freeze: a late park that found no slot
