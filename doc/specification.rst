@@ -202,7 +202,8 @@ after its last step. An arrival without parks goes straight to the fill
 decision when that is free. A park that a step defers (a park that needs a
 second merge, or a late park without a ready slot) stays at the head of its
 record queue, meets the fills of its arrival and is decided with a later
-arrival or in an empty group that opens for it. An arrival that comes while an earlier one is still
+arrival or in an empty group that opens for it. An arrival that comes while
+an earlier one is still
 in decision waits in the arrival queue. A park is therefore handled after every
 fill accepted before its own cycle, and the lane's filled bits account for
 those fills from its first valid cycle on. It is handled before every fill
@@ -311,8 +312,8 @@ are filled, so the fills it meets change neither its class nor its tag. The
 step cannot simply wait for a slot, because every slot may hold a group with a
 waiting miss whose fill comes after the late park. With ``MISSES`` slots and
 ``MISSES`` miss IDs a park on a new ID always leaves some slot that returns
-without a further fill, but a late park names no new ID. This case is listed as MC-9 in
-Corbelo-WIB design review.
+without a further fill, but a late park names no new ID. This case is listed
+as MC-9 in Corbelo-WIB design review.
 
 Releases. Each cycle the merge control decides at most two releases (``rel0``
 and ``rel1``), to different slots, from these candidates in this order of
@@ -1492,7 +1493,8 @@ Every case that the models were written for is reached in the pipeline model,
 among them a park and a release in one cycle, two releases in one cycle, a
 release taken at once by an idle walker, a merge into an empty row, a fill
 checked again after its count settles, a step that ends for want of a ready
-slot, a late park deferred while both slots hold waiting groups, parks held two cycles after a merge (merge run), a late park, releases
+slot, a late park deferred while both slots hold waiting groups, parks held
+two cycles after a merge (merge run), a late park, releases
 from the release queue and from the late queue, a completed group that waits
 for its release and an arrival that waits for the decision.
 
