@@ -21,8 +21,13 @@ add_pdn_stripe -grid top -layer M5 -width $spine_strap_width -spacing $spine_str
   -pitch $spine_strap_pitch -offset [expr {$spine_strap_pitch / 4}]
 add_pdn_stripe -grid top -layer M6 -width $strap_m6_width -spacing $strap_m6_spacing \
   -pitch $strap_m6_pitch -offset [expr {$strap_m6_pitch / 4}]
+# a pair of M7 straps crosses the partitions' M6 straps at their middle, where the static IR-drop check
+# sinks a partition's current; a via there takes it straight up instead of along 8 um of strap
+set bank_box [[lindex [partitions] 0] getBBox]
+set bank_middle [expr {([$bank_box xMin] + [$bank_box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set strap_m7_offset [expr {fmod($bank_middle - ($strap_m7_width + $strap_m7_spacing) / 2, $strap_m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
-  -pitch $strap_m7_pitch -offset [expr {$strap_m7_pitch / 4}]
+  -pitch $strap_m7_pitch -offset $strap_m7_offset
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing \
