@@ -3020,7 +3020,10 @@ module wib_tb;
     wib_op join_op;
     wib_op own_op;
     wib_op behind_op;
+    wib_op new_op;
     longint cycle;
+    longint worst;
+    int rounds;
     begin_test("hazards late park while every slot holds a waiting group");
     wait_idle();
     for (int miss = 0; miss < MISSES; miss++) begin
@@ -3080,6 +3083,49 @@ module wib_tb;
     ops.push_back(last_op);
     wait_emitted(ops, 400);
     end_test($sformatf("four parks accepted in cycle %0d", cycle));
+
+    // the park on miss 9 just after its fill holds its group until a slot returns, so the later fill is
+    // queued behind empty cycles. only that fill can return a slot to the late park, so the empty groups
+    // opened for the late park must count those cycles off
+    begin_test("hazards fill queued after empty cycles while the late park waits");
+    rounds = 0;
+    worst = 0;
+    for (int spacing = 2; spacing <= 5; spacing++) begin
+      wait_idle();
+      ops.delete();
+      for (int miss = 0; miss < MISSES; miss++) begin
+        ops.push_back(park(miss % BANKS, miss, miss));
+      end
+      wait_accepted(ops, 600);
+      wait_idle();
+      late_op = park(0, MISSES, MISSES);
+      wait_accepted('{late_op});
+      steps(4);
+      fill_now(9);
+      new_op = park(1, 9, 9);
+      steps(spacing);
+      cycle = edge_count + 1;
+      fill_now(16);
+      wait_emitted('{late_op, ops[9], ops[16]}, 200);
+      expect_tag('{ops[9]}, 9);
+      expect_tag('{ops[16]}, 16);
+      expect_tag('{late_op}, MISSES);
+      if (total_errors() != test_errors_at_start) begin
+        break;
+      end
+      worst = (late_op.emit_cycle - cycle > worst) ? late_op.emit_cycle - cycle : worst;
+      fill_now(9);
+      for (int miss = 0; miss < MISSES; miss++) begin
+        if (miss != 9 && miss != 16) begin
+          fill_now(miss);
+        end
+      end
+      ops.push_back(new_op);
+      wait_emitted(ops, 400);
+      expect_tag('{new_op}, 9);
+      rounds++;
+    end
+    end_test($sformatf("%0d rounds, late park out at most %0d cycles after the queued fill", rounds, worst));
     drain(400);
   endtask
 
