@@ -1525,7 +1525,11 @@ ID below ``MISSES`` waiting, each in a group of its own, for example a park
 with both fields outside the table after parks on all 96 IDs. The pipeline
 model found it, and it now passes with late parks offered in every state. The
 bench's hazards tests, which run in the models run, present the case to the
-RTL. It is listed in Corbelo-WIB design review as MC-9.
+RTL. One of them queues a fill a few cycles behind a park that waits for a
+slot, while the late park is still deferred. The empty groups that open for the
+late park must count off the empty cycles queued before that fill, because only
+the fill can return a slot. The case is listed in Corbelo-WIB design review
+as MC-9.
 
 The models found three counterexamples, A to C, which are listed with their
 rules and tests in Corbelo-WIB design review, section Protocol models. Writing
