@@ -1155,6 +1155,51 @@ module wib_tb;
         fail($sformatf("fill to reinsertion of a merged group took %0d cycles", cycles));
       end
     end
+
+    // group in bank 1 alone while bank 0 is short of walk credit
+    // lane 0's last park named the same miss, so bank 0's idle park command still names the group's slot.
+    // the latency figure holds because only the group's own banks need walk credit
+    begin
+      wib_op backlog[$];
+      wib_op lane0_op;
+      wib_op own_op;
+      longint fill_cycle;
+      int cycles;
+      for (int miss = 50; miss < 74; miss++) begin
+        for (int k = 0; k < 4; k++) begin
+          backlog.push_back(park(0, miss, miss));
+        end
+      end
+      wait_accepted(backlog, 800);
+      lane0_op = park(0, 80, 80);
+      wait_accepted('{lane0_op});
+      wait_idle();
+      fill_now(80);
+      wait_emitted('{lane0_op}, 60);
+      own_op = park(1, 80, 80);
+      wait_accepted('{own_op});
+      wait_idle();
+      for (int miss = 50; miss < 74; miss += 2) begin
+        fill_two(miss, miss + 1);
+      end
+      steps(8);
+      request_fill(0, 80);
+      step();
+      fill_cycle = edge_count + 1;
+      wait_emitted('{own_op}, 60);
+      cycles = int'(own_op.emit_cycle - fill_cycle);
+      $display("LATENCY bank 1 beside a walk backlog in bank 0: %0d cycles", cycles);
+      if (cycles > worst) begin
+        worst = cycles;
+      end
+      if (own_op.emitted && cycles > LATENCY_LIMIT) begin
+        fail($sformatf("fill to reinsertion beside a walk backlog in bank 0 took %0d cycles", cycles));
+      end
+      wait_emitted(backlog, 600);
+      if (own_op.emitted && last_emit(backlog) <= own_op.emit_cycle) begin
+        fail("bank 0 had drained its backlog before the fill, so the case was not reached");
+      end
+    end
     $display("FIGURE fill_to_reinsert_cycles %0d", worst);
     drain();
     end_test($sformatf("worst %0d cycles, limit %0d", worst, LATENCY_LIMIT));
