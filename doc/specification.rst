@@ -654,11 +654,12 @@ one edge each, and the arbiter picks straight from the staging head registers,
 which saves the plan's separate staging write. The figure holds for a
 micro-op parked before its fill when the merge control has no arrival in
 decision, no park is accepted in the fill's cycle, the fill's slot was not
-changed in the cycle before and the banks of the group hold walk credit. A park accepted
-in the fill's cycle delays the fill's decision by at least one cycle. A fill
-whose count is not known at once, or whose release waits for credit or for
-candidates of higher priority, is released through the release queue three to
-five cycles later.
+changed in the cycle before and the banks of the group hold walk credit. The
+bench also measures 9 cycles for a group held in bank 1 alone while bank 0 is
+short of walk credit. A park accepted in the fill's cycle delays the fill's
+decision by at least one cycle. A fill whose count is not known at once, or
+whose release waits for credit or for candidates of higher priority, is
+released through the release queue three to five cycles later.
 
 Park path
 ~~~~~~~~~
