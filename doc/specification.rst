@@ -654,11 +654,12 @@ one edge each, and the arbiter picks straight from the staging head registers,
 which saves the plan's separate staging write. The figure holds for a
 micro-op parked before its fill when the merge control has no arrival in
 decision, no park is accepted in the fill's cycle, the fill's slot was not
-changed in the cycle before and the banks of the group hold walk credit. A park accepted
-in the fill's cycle delays the fill's decision by at least one cycle. A fill
-whose count is not known at once, or whose release waits for credit or for
-candidates of higher priority, is released through the release queue three to
-five cycles later.
+changed in the cycle before and the banks of the group hold walk credit. The
+bench also measures 9 cycles for a group held in bank 1 alone while bank 0 is
+short of walk credit. A park accepted in the fill's cycle delays the fill's
+decision by at least one cycle. A fill whose count is not known at once, or
+whose release waits for credit or for candidates of higher priority, is
+released through the release queue three to five cycles later.
 
 Park path
 ~~~~~~~~~
@@ -1525,7 +1526,11 @@ ID below ``MISSES`` waiting, each in a group of its own, for example a park
 with both fields outside the table after parks on all 96 IDs. The pipeline
 model found it, and it now passes with late parks offered in every state. The
 bench's hazards tests, which run in the models run, present the case to the
-RTL. It is listed in Corbelo-WIB design review as MC-9.
+RTL. One of them queues a fill a few cycles behind a park that waits for a
+slot, while the late park is still deferred. The empty groups that open for the
+late park must count off the empty cycles queued before that fill, because only
+the fill can return a slot. The case is listed in Corbelo-WIB design review
+as MC-9.
 
 The models found three counterexamples, A to C, which are listed with their
 rules and tests in Corbelo-WIB design review, section Protocol models. Writing

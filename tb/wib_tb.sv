@@ -1155,6 +1155,51 @@ module wib_tb;
         fail($sformatf("fill to reinsertion of a merged group took %0d cycles", cycles));
       end
     end
+
+    // group in bank 1 alone while bank 0 is short of walk credit
+    // lane 0's last park named the same miss, so bank 0's idle park command still names the group's slot.
+    // the latency figure holds because only the group's own banks need walk credit
+    begin
+      wib_op backlog[$];
+      wib_op lane0_op;
+      wib_op own_op;
+      longint fill_cycle;
+      int cycles;
+      for (int miss = 50; miss < 74; miss++) begin
+        for (int k = 0; k < 4; k++) begin
+          backlog.push_back(park(0, miss, miss));
+        end
+      end
+      wait_accepted(backlog, 800);
+      lane0_op = park(0, 80, 80);
+      wait_accepted('{lane0_op});
+      wait_idle();
+      fill_now(80);
+      wait_emitted('{lane0_op}, 60);
+      own_op = park(1, 80, 80);
+      wait_accepted('{own_op});
+      wait_idle();
+      for (int miss = 50; miss < 74; miss += 2) begin
+        fill_two(miss, miss + 1);
+      end
+      steps(8);
+      request_fill(0, 80);
+      step();
+      fill_cycle = edge_count + 1;
+      wait_emitted('{own_op}, 60);
+      cycles = int'(own_op.emit_cycle - fill_cycle);
+      $display("LATENCY bank 1 beside a walk backlog in bank 0: %0d cycles", cycles);
+      if (cycles > worst) begin
+        worst = cycles;
+      end
+      if (own_op.emitted && cycles > LATENCY_LIMIT) begin
+        fail($sformatf("fill to reinsertion beside a walk backlog in bank 0 took %0d cycles", cycles));
+      end
+      wait_emitted(backlog, 600);
+      if (own_op.emitted && last_emit(backlog) <= own_op.emit_cycle) begin
+        fail("bank 0 had drained its backlog before the fill, so the case was not reached");
+      end
+    end
     $display("FIGURE fill_to_reinsert_cycles %0d", worst);
     drain();
     end_test($sformatf("worst %0d cycles, limit %0d", worst, LATENCY_LIMIT));
@@ -3020,7 +3065,10 @@ module wib_tb;
     wib_op join_op;
     wib_op own_op;
     wib_op behind_op;
+    wib_op new_op;
     longint cycle;
+    longint worst;
+    int rounds;
     begin_test("hazards late park while every slot holds a waiting group");
     wait_idle();
     for (int miss = 0; miss < MISSES; miss++) begin
@@ -3080,6 +3128,49 @@ module wib_tb;
     ops.push_back(last_op);
     wait_emitted(ops, 400);
     end_test($sformatf("four parks accepted in cycle %0d", cycle));
+
+    // the park on miss 9 just after its fill holds its group until a slot returns, so the later fill is
+    // queued behind empty cycles. only that fill can return a slot to the late park, so the empty groups
+    // opened for the late park must count those cycles off
+    begin_test("hazards fill queued after empty cycles while the late park waits");
+    rounds = 0;
+    worst = 0;
+    for (int spacing = 2; spacing <= 5; spacing++) begin
+      wait_idle();
+      ops.delete();
+      for (int miss = 0; miss < MISSES; miss++) begin
+        ops.push_back(park(miss % BANKS, miss, miss));
+      end
+      wait_accepted(ops, 600);
+      wait_idle();
+      late_op = park(0, MISSES, MISSES);
+      wait_accepted('{late_op});
+      steps(4);
+      fill_now(9);
+      new_op = park(1, 9, 9);
+      steps(spacing);
+      cycle = edge_count + 1;
+      fill_now(16);
+      wait_emitted('{late_op, ops[9], ops[16]}, 200);
+      expect_tag('{ops[9]}, 9);
+      expect_tag('{ops[16]}, 16);
+      expect_tag('{late_op}, MISSES);
+      if (total_errors() != test_errors_at_start) begin
+        break;
+      end
+      worst = (late_op.emit_cycle - cycle > worst) ? late_op.emit_cycle - cycle : worst;
+      fill_now(9);
+      for (int miss = 0; miss < MISSES; miss++) begin
+        if (miss != 9 && miss != 16) begin
+          fill_now(miss);
+        end
+      end
+      ops.push_back(new_op);
+      wait_emitted(ops, 400);
+      expect_tag('{new_op}, 9);
+      rounds++;
+    end
+    end_test($sformatf("%0d rounds, late park out at most %0d cycles after the queued fill", rounds, worst));
     drain(400);
   endtask
 
