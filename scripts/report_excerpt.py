@@ -25,7 +25,7 @@ for name, check in report["checks"].items():
     failed = [item for item in items if item.get("status") != "pass"]
     for item in failed[:3] if failed else items[-2:]:
         text = re.sub(r"; see \S+", "", item["text"])
-        text = re.sub(r"\S*/build/", "build/", text)
+        text = re.sub(r"\S*/[\w.-]*build/", "build/", text)
         lines.append(f"    {item.get('status', '').upper()} {item['name']}: {text[:160]}")
 
 figures = report.get("figures", {})
