@@ -33,7 +33,7 @@ Review of the plan
      - workload (``reinsert_per_cycle`` at least 4.0), review test DR-1.
        Measured 4.00 a cycle over 1,200 cycles, and one bank streaming 40
        micro-ops in 40 cycles, in the bench of the sign-off runs of the bank
-       at ada07bf and the top at a817733
+       and the top at e3cbcde (run 011)
    * - DR-2
      - Splicing through end entries leaves forwarding entries in a chain. Four
        merged one-micro-op chains take 7 reads for 4 micro-ops.
@@ -290,5 +290,6 @@ rewritten model found in the RTL's scheme, fixed in the RTL after the freeze.
        ``MISSES`` would enlarge every bank's miss table.
      - pipeline model, main and merge runs with late parks offered in every
        state, planted fault 12; models run, hazards tests "late park while
-       every slot holds a waiting group" and "late park beside the park that
-       takes the last slot"
+       every slot holds a waiting group", "late park beside the park that
+       takes the last slot" and "fill queued after empty cycles while the late
+       park waits"

@@ -1358,8 +1358,11 @@ size limit allows. Changes after freeze, each with that size report as its
 reason, bring it to 79,921 cells with the same behaviour at the ports: lookups
 read an ID-table row through its group of 16 rows, the ID table exports the rows
 that a merge moves, copies of the fill writes' registers are shared, and the
-reinsertion arbiter keeps the held order of two heads that both stay. The aspect
-is 1:1.23 against the planned 1:2 and stays open.
+reinsertion arbiter keeps the held order of two heads that both stay. A later
+change, with the failing bench run ``hazards`` as its reason (design review,
+row MC-9), defers a late park that finds no ready slot. The sign-off size check
+gives 80,954 cells with it. The aspect is 1:1.23 against the planned 1:2 and
+stays open.
 
 Protocol models
 ---------------
