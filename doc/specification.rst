@@ -1361,7 +1361,7 @@ that a merge moves, copies of the fill writes' registers are shared, and the
 reinsertion arbiter keeps the held order of two heads that both stay. A later
 change, with the failing bench run ``hazards`` as its reason (design review,
 row MC-9), defers a late park that finds no ready slot. The sign-off size check
-gives 80,954 cells with it. The aspect is 1:1.23 against the planned 1:2 and
+counts 80,480 cells with it, buffers and ties aside. The aspect is 1:1.23 against the planned 1:2 and
 stays open.
 
 Protocol models
