@@ -119,3 +119,14 @@ passes through it is an estimate.
      - 0
      - 15,481
      - 010-top-size-taps-deadlock
+   * - 011
+     - e3cbcde
+     - wib_top
+     - routed, ECO, GDS, whole sign-off run
+     - +14.5
+     - 0
+     - +3.0 (FF)
+     - not recorded
+     - 0
+     - 15,384
+     - 011-top-ir-audit-deadlock-fix

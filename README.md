@@ -8,47 +8,52 @@ to the issue queue, four micro-ops a cycle. The block is built in ASAP7 at 1.2 G
 
 ![routed top](doc/images/wib_top.png)
 
-The routed top (run 010): the merge-control block at the south-west, lane logic along the west edge,
-the eight partitions in one column and the staging buffers and arbiter in the east spine.
+The routed top (run 011, build of e3cbcde): the merge-control block at the south-west, lane logic
+along the west edge, the eight partitions in one column and the staging buffers and arbiter in the
+east spine.
 
 ## Status
 
 The design is not signed off. RTL freeze is declared at commit 05b915b with `MISSES` = 96, a
 partition outline of 166.806 x 42.390 um and a die of 313.254 x 384.480 um (120,440 um2), as the
-specification's section on RTL freeze states. The figures below come from the sign-off runs of run
-010: the bank's whole run at 54ba472 and the top's whole run at 3ee7277. Closed so far:
+specification's section on RTL freeze states. The figures below come from run 011: the whole
+sign-off runs of the bank and the top at e3cbcde. Closed so far:
 
 - The RTL and the self-checking testbench at full size. The twelve runs of the sign-off bench pass
-  at both levels, and the mutant bars are met (top 28 of 30 and 18 of 20 in control logic with the
-  bench cases 6 and 7, in a mutant run at 4bd2af6; bank 28 of 30 and 20 of 20). Coverage is in CI.
+  at both levels, the late-park deadlock of row MC-9 of the design review is fixed and its bench tests
+  pass inside run `models`, and coverage is in CI. The mutant bars are met: top 29 of 30 and 19 of 20 in control logic, bank 27 of 30 and 20 of 20 (run 011 at e3cbcde).
 - The protocol models (`make model`): the message model and the pipeline model of the final
-  merge-control scheme pass, and each of the eleven faults planted in the pipeline model makes it
+  merge-control scheme pass, and each of the twelve faults planted in the pipeline model makes it
   fail (`make model-faults`).
-- The bank: its whole sign-off run gives SIGNOFF PASS (run 010 at 54ba472, the bank's sources as
-  at ada07bf; figures in `runs/signoff.csv`).
-- The top: routed at full size with GDS, +5.1 ps of setup slack at SS and +1.7 ps of hold slack at
-  FF after its ECO stage and zero router markers (flow build of 3ee7277, repeated exactly by a CI
-  trial). Its whole sign-off run at 3ee7277 passed size (79,921 logic cells), LVS, DRC, slack (48 of
-  48), power, mutants, equivalence and gate-level simulation among others; IR drop, routing, clocks,
-  the constraint checks and levels had not reported after 175 minutes, when these figures were
-  written (run 010).
-- Flat timing across the hierarchy from the sign-off extractions, between registers: +12.4 ps
-  setup and +16.6 ps hold at SS, +6.0 ps hold at FF (3ee7277). Port paths are left to the sign-off
+- The bank: its whole sign-off run at e3cbcde gives SIGNOFF PASS (27 checks passed; figures in
+  `runs/signoff.csv`).
+- The top: routed at full size with GDS, +14.5 ps of setup slack at SS and +3.0 ps of hold slack at
+  FF after its ECO stage, with zero router markers (flow build of e3cbcde). Its first whole sign-off run at e3cbcde
+  passed 28 checks, among them slack (48 of 48, +21.2 ps setup at SS, +2.3 ps hold), clocks and
+  the constraint audits in both modes, size (80,480 logic cells), LVS, DRC, routing, bench,
+  coverage, gate-level simulation and mutants. That run began while the bank's
+  run was still going, so it judged the partitions at 0 mW and failed levels. The second whole run
+  at e3cbcde, with the bank's report in place, passed 28 checks (levels and the timing audits of both modes included) and failed IR drop alone,
+  which is listed in `signoff/pending` (run 011).
+- Flat timing across the hierarchy from the sign-off extractions, between registers: +20.8 ps
+  setup and +16.6 ps hold at SS, +2.3 ps hold at FF (e3cbcde). Port paths are left to the sign-off
   timing's budgets.
-- The project's own scripts on the top's routed build of 3ee7277: scan shift through all 37 chains,
-  the clock trees, the SLVT share, the floorplan and the four-state reset check pass.
+- The project's own scripts on the routed build of e3cbcde: scan shift through all 37 chains of the
+  top and the four of the bank, the clock trees, the SLVT share (6.63% with the partitions), the
+  floorplans and the four-state reset check pass.
 
 Open:
 
-- A deadlock of the RTL (row MC-9 of the design review): a late park that needs a slot while every
-  slot holds a waiting group blocks the fills behind it. The pipeline model finds it without its
-  guard (`make model-late-hazard`), and the bench run `hazards` (`make check-hazards`, in CI and
-  `make signoff`) fails on the RTL and is a listed miss. The RTL is frozen and not yet changed; a
-  fix that defers such a late park to a later group was tried on a branch that has not landed.
-- Four of the top's drawn mutants survive (three in the group queue's gap bookkeeping and one in
-  the fills' bank set), each a delay in a corner case that no bench run measures.
+- Static IR drop at the top: 3.72% of VDD and 3.87% of VSS against 2% in the second whole run at
+  e3cbcde, both at the middle of a partition, where the check sinks each partition's current at the
+  middle of each of its M6 strap pins. The top's own cells see at most 1.25%. Listed in
+  `signoff/pending`. The bumps now cover the whole die and a pair of M7 straps crosses each
+  partition's middle (the drop there was 4.4% before); the mesh above that point is the next step.
+- Two of the top's drawn mutants survive (survivors 19 and 92 in the group queue's gap bookkeeping),
+  each a delay of a few cycles in when a deferred park is decided, which no port property of the
+  specification bounds.
 - The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
-- The top's size margin is small: 79,921 logic cells against 81,000, and small RTL edits move the
+- The top's size margin is small: 80,480 logic cells against 81,000, and small RTL edits move the
   synthesized count by several hundred cells.
 - The second revision.
 
@@ -56,17 +61,17 @@ Open:
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps at sign-off; top slack check passes (48 of 48), +5.1 ps in the flow, +12.4 ps flat between registers | 004 at 55e1f16; run 010 at 3ee7277 |
-| hold at FF | met | bank +7.1 ps at sign-off; top slack check passes, +1.7 ps in the flow, +6.0 ps flat | 004; run 010 at 3ee7277 |
-| fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 010 at 3ee7277 |
-| sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 010 at 3ee7277 |
-| SLVT share | at most 28% of cells | bank 1.5%; top 14.6% of its own cells, 6.76% with the partitions | 004; run 010 at 3ee7277 |
+| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps at sign-off; top +21.2 ps at sign-off (slack 48 of 48), +14.5 ps in the flow, +20.8 ps flat between registers | run 011 at e3cbcde |
+| hold at FF | met | bank +7.1 ps at sign-off; top +2.3 ps at sign-off, +3.0 ps in the flow, +2.3 ps flat | run 011 at e3cbcde |
+| fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 011 at e3cbcde |
+| sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 011 at e3cbcde |
+| SLVT share | at most 28% of cells | bank 1.5%; top 14.3% of its own cells, 6.63% with the partitions | run 011 at e3cbcde |
 | partition starting utilization | 58% | 58.0% | 001 |
-| channels between partitions | at most 10 um | 5.13 um | 007 |
+| channels between partitions | at most 10 um | 5.13 um | 007, run 011 |
 | outline, width to height | about 1:2 | 1:1.23 (313.3 x 384.5 um) | 005, 007 |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top not reported | 004; run 010 |
-| router DRC | none | bank 0, top 0 | run 010 |
-| cells | planned 34,000 a bank, 27,000 top | bank 17,271, top 79,921 (sign-off count) | run 010 |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 3.72% of VDD, 3.87% of VSS at the partitions' middle, 1.25% at the top's own cells (listed miss) | run 011 |
+| router DRC | none | bank 0, top 0 | run 011 at e3cbcde |
+| cells | planned 34,000 a bank, 27,000 top | bank 17,271, top 80,480 (sign-off count) | run 011 at e3cbcde |
 
 Figures through the SRAMs rest on their typical-only timing view and are estimates. Run records and
 the table of runs are in `runs/`.
@@ -96,3 +101,9 @@ early constraint checks, equivalence of the last netlists to the RTL, the floorp
 quick own checks. `make model` runs the protocol models (it needs Debian's `rumur`). The tools are
 listed in `tools/README.rst`. The sign-off command `signoff` is needed as well; it is the project's
 sign-off and is not part of this repository. Only its verdict SIGNOFF PASS counts as signed off.
+
+`make signoff` builds both levels to GDS and runs the sign-off command on the bank and then on the
+top, followed by the own scripts. The top's run needs the bank's finished run of the same RTL and
+GDS: a top run begun while the bank's run is still going counts the partitions as unjudged and at
+0 mW. The bump lists of the top's IR-drop check in `signoff/wib_top.toml` are generated by
+`scripts/bump_sources.py build/wib_top/pdn.def --write signoff/wib_top.toml`.
