@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 68000
+cells = 17300
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7071

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 83400
 
 [limits]
 ir_drop_pct = 2.0
@@ -81,3 +81,8 @@ min = 4.0
 [[goal]]
 figure = "bench_fill_to_reinsert_cycles"
 max = 9
+
+# outline at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 120440

@@ -1,0 +1,32 @@
+kind = "block"
+kit = "asap7"
+cells = 17300
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# two sram macros
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+
+# clocks
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+# outline at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+max = 7071
