@@ -143,7 +143,7 @@ def def_statements(lines, start):
 def read_def(path):
     lines = Path(path).read_text(errors="replace").splitlines()
     design = {"units": 1000.0, "die": None, "rows": [], "components": {}, "pins": {},
-              "nets": {}, "net_layers": set(), "special_layers": set()}
+              "nets": {}, "net_layers": set(), "special_layers": set(), "regions": {}}
     for index, line in enumerate(lines):
         words = line.split()
         if not words:
@@ -159,6 +159,11 @@ def read_def(path):
             match = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", line.strip())
             if match:
                 design["rows"].append(tuple(int(match.group(number)) for number in range(2, 8)) + (match.group(1),))
+        elif words[0] == "REGIONS":
+            for statement in def_statements(lines, index + 1):
+                name = re.match(r"- (\S+)", statement).group(1)
+                corners = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", statement)]
+                design["regions"][name] = [corners[start] + corners[start + 1] for start in range(0, len(corners) - 1, 2)]
         elif words[0] == "COMPONENTS":
             for statement in def_statements(lines, index + 1):
                 match = re.match(r"- (\S+) (\S+)", statement)
@@ -538,9 +543,18 @@ def check_top(report, design, scan_design, macros, settings):
     units = design["units"]
     x1, y1, x2, y2 = design["die"]
     height = y2 - y1
+    width = x2 - x1
     count = setting(settings, "bank_count", int)
     limit = setting(settings, "channel_limit", float)
-    share = setting(settings, "pin_height_share", float)
+    share = setting(settings, "revision_height_share", float)
+    clearance = setting(settings, "pin_corner_clearance", float)
+
+    # outline about 1:2, width to height
+    low = setting(settings, "die_aspect_min", float)
+    high = setting(settings, "die_aspect_max", float)
+    aspect = height / width
+    report.result("outline", low <= aspect <= high,
+                  f"die {width / units:.3f} x {height / units:.3f} um, 1:{aspect:.2f}, allowed 1:{low} to 1:{high}")
 
     # partitions in one column, bank 0 at the south
     found = blocks(design, macros)
@@ -593,9 +607,17 @@ def check_top(report, design, scan_design, macros, settings):
     report.result("utilization", utilization <= target + 0.01,
                   f"{100 * utilization:.1f}% of the spines and strips at the floorplan, at most {100 * target:.0f}%")
 
-    # pins by side and height
+    # pins by side and height; the pin line is the second revision's die height on the row grid, less a pin
+    # width and the corner clearance
     middle = (y1 + y2) / 2
-    pin_limit = y1 + share * height
+    row = round(macros_site_height(macros, design) * units)
+    if row <= 0:
+        raise CheckError("no row height in the cell LEFs")
+    revision_height = (share * height + 1e-6 * units) // row * row
+    merge = design["regions"].get("merge")
+    if not merge:
+        raise CheckError("the DEF has no region merge")
+    merge_east = max(box[2] for box in merge)
     wrong = []
     high = []
     lanes = []
@@ -629,21 +651,26 @@ def check_top(report, design, scan_design, macros, settings):
         if side != wanted:
             wrong.append(f"{name} on {side}, not {wanted}")
             continue
-        if side in ("west", "east", "south") and centre[1] > pin_limit:
+        pin_width = min(box[2] - box[0], box[3] - box[1])
+        if side in ("west", "east", "south") and centre[1] > y1 + revision_height - pin_width - clearance * units:
             high.append(name)
         if lane:
-            bank = boxes[int(lane.group(1))]
-            if not bank[1] <= centre[1] <= bank[3]:
+            index = int(lane.group(1))
+            bank = boxes[index]
+            # a lane whose partition reaches above the pin line may start beside the partition below
+            floor = boxes[index - 1][1] if index > 0 and bank[3] > y1 + revision_height - clearance * units else bank[1]
+            if not floor <= centre[1] <= bank[3]:
                 lanes.append(name)
         if name in ("clk", "rst_n") and abs(centre[1] - middle) > 2 * units:
             wrong.append(f"{name} {(centre[1] - middle) / units:+.3f} um from mid-height")
         if name.startswith("rein") and abs(centre[1] - middle) > 0.25 * height:
             wrong.append(f"{name} {(centre[1] - middle) / units:+.3f} um from mid-height")
-        if side == "south" and centre[0] > boxes[0][0]:
-            wrong.append(f"{name} east of the west spine")
+        if side == "south" and centre[0] > merge_east:
+            wrong.append(f"{name} east of the merge control")
     report.result("pin sides", not wrong, f"{len(design['pins'])} pins, {len(wrong)} misplaced" + (f", such as {wrong[0]}" if wrong else ""))
     report.result("pin heights", not high,
-                  f"{len(high)} west, east or south pins above {100 * share:.0f}% of the die height" + (f", such as {high[0]}" if high else ""))
+                  f"{len(high)} west, east or south pins above the pin line, the second revision's die of "
+                  f"{revision_height / units:.3f} um less a pin width and {clearance:.3f} um" + (f", such as {high[0]}" if high else ""))
     report.result("lane pins", not lanes, f"{len(lanes)} park pins outside their partition's height" + (f", such as {lanes[0]}" if lanes else ""))
 
     # lane logic beside its partition

@@ -204,9 +204,15 @@ if {$channel > $channel_limit} {
   error "channel of $channel um exceeds the limit of $channel_limit um"
 }
 set column_height [expr {($bank_count - 1) * $bank_pitch + $bank_height}]
-set south [snap_up $south_strip_height $grid_y]
-set die_height [snap_up [expr {$south + $column_height + $north_strip_height}] $row_height]
-set north [expr {$die_height - $south - $column_height}]
+
+# outline: the frozen die area at the specified aspect, on the row and site grids
+set die_height [snap_down [expr {sqrt($die_area * $die_aspect)}] $row_height]
+set die_width [snap_down [expr {$die_area / $die_height}] $site_width]
+
+# the column ends a strip below the north edge; the merge control fills the south-west corner below it
+set column_bottom [snap_down [expr {$die_height - $north_strip_height - $column_height}] $grid_y]
+set north [expr {$die_height - $column_bottom - $column_height}]
+set merge_top [snap_down [expr {$column_bottom - $channel}] $row_height]
 
 # lanes in a strip along the west edge beside their partition, wide enough for their cells
 set lane_strip 0.0
@@ -216,28 +222,29 @@ for {set lane 0} {$lane < $bank_count} {incr lane} {
 }
 set lane_strip [snap_up [expr {max($lane_strip, $lane_strip_min)}] $site_width]
 
-# the merge control keeps a compact block at the south end of the west spine, beside the fill pins and
-# east of the lanes, so its many short nets stay inside it; the west spine widens to hold it
-set merge_width 0.0
-set merge_top 0.0
-if {[dict exists $unit_area merge]} {
-  set merge_area [expr {[dict get $unit_area merge] / $merge_utilization}]
-  set merge_top [snap_up [expr {sqrt($merge_area * $merge_aspect)}] $row_height]
-  set merge_width [expr {$merge_area / $merge_top}]
-}
-set west [snap_up [expr {max($west_spine_width, $lane_strip + $merge_width + $bank_halo)}] $grid_x]
-if {$merge_top > $south + $column_height} {
-  error [format "the merge control needs %.3f um of the west spine, more than the column" $merge_top]
-}
-
 # staging buffers and arbiter fill the east spine over a share of the column's height
 set staging_height [expr {$staging_height_share * $column_height}]
 set east $east_spine_width
 if {[dict exists $unit_area staging]} {
   set east [expr {max($east, [dict get $unit_area staging] / $region_utilization / $staging_height + $bank_halo)}]
 }
-set east [snap_up $east $site_width]
-set die_width [expr {$west + $bank_width + $east}]
+
+# the west spine takes the rest of the width, with the column's origin on its grid
+set west [snap_down [expr {$die_width - $bank_width - $east}] $grid_x]
+set east [expr {$die_width - $west - $bank_width}]
+if {$west < max($west_spine_width, $lane_strip + $bank_halo)} {
+  error [format "a west spine of %.3f um is narrower than the lanes or the spine's minimum" $west]
+}
+
+# the merge control keeps one compact block in the south-west corner, against the west edge and below
+# bank 0, beside the fill pins, so that its many short nets stay inside it; it reaches under the column
+set merge_width 0.0
+if {[dict exists $unit_area merge]} {
+  set merge_width [snap_up [expr {[dict get $unit_area merge] / $merge_utilization / $merge_top}] $site_width]
+  if {$merge_width > $west + $bank_width} {
+    error [format "the merge control needs %.3f um of width, more than the west spine and the column" $merge_width]
+  }
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -249,7 +256,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set bank_bounds {}
 for {set index 0} {$index < $bank_count} {incr index} {
   set inst [lindex $banks $index]
-  set y [expr {$south + $index * $bank_pitch}]
+  set y [expr {$column_bottom + $index * $bank_pitch}]
   place_macro -macro_name [$inst getName] -location [list $west $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
   lappend bank_bounds [list $y [expr {$y + $bank_height}]]
@@ -261,7 +268,7 @@ set site_dbu [$site_master getWidth]
 set east_start [expr {int(ceil(($west + $bank_width + $bank_halo) * $dbu / $site_dbu)) * $site_dbu}]
 set west_sites [expr {int(floor(($west - $bank_halo) * $dbu / $site_dbu))}]
 set east_sites [expr {int(floor(($die_width * $dbu - $east_start) / $site_dbu))}]
-set gaps [list [list 0 [lindex $bank_bounds 0 0]]]
+set gaps [list [list $merge_top [lindex $bank_bounds 0 0]]]
 for {set index 0} {$index < $bank_count - 1} {incr index} {
   lappend gaps [list [lindex $bank_bounds $index 1] [lindex $bank_bounds [expr {$index + 1}] 0]]
 }
@@ -294,7 +301,7 @@ set free_cells [expr {$top_cell_area - [tcl::mathop::+ {*}[lmap {label area} $un
 
 # merge control
 if {[dict exists $unit_area merge]} {
-  hold_unit merge [list [list $lane_strip 0 [expr {$west - $bank_halo}] $merge_top]]
+  hold_unit merge [list [list 0 0 $merge_width $merge_top]]
 }
 
 # staging buffers and arbiter in the east spine, centred on the reinsertion pins
@@ -302,7 +309,7 @@ set staging_low 0.0
 set staging_high 0.0
 if {[dict exists $unit_area staging]} {
   set spine_left [expr {$west + $bank_width + $bank_halo}]
-  set staging_low [snap_down [expr {max($south, $die_height / 2 - $staging_height / 2)}] $row_height]
+  set staging_low [snap_down [expr {max($column_bottom, $die_height / 2 - $staging_height / 2)}] $row_height]
   set staging_high [snap_up [expr {min($die_height - $north, $die_height / 2 + $staging_height / 2)}] $row_height]
   hold_unit staging [list [list $spine_left $staging_low $die_width $staging_high]]
 }
@@ -338,7 +345,8 @@ proc port_bits {patterns} {
   return $bits
 }
 
-# places pins from a start coordinate along an edge, every pin_pitch_tracks tracks
+# places pins from a start coordinate along an edge, every pin_pitch_tracks tracks, and gives the first
+# and last position
 proc place_edge_pins {names edge layer_name start} {
   global die_width die_height pin_pitch_tracks
   set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -352,6 +360,7 @@ proc place_edge_pins {names edge layer_name start} {
   }
   set step [expr {$pitch * $pin_pitch_tracks}]
   set position [expr {$origin + $pitch * ceil(($start - $origin) / $pitch - 1e-6)}]
+  set first $position
   foreach name $names {
     switch $edge {
       west {
@@ -369,35 +378,65 @@ proc place_edge_pins {names edge layer_name start} {
     }
     set position [expr {$position + $step}]
   }
-  return [expr {$position - $step}]
+  return [list $first [expr {$position - $step}]]
 }
 
-set pin_limit [expr {$pin_height_share * $die_height}]
 set side_pitch [expr {[lindex [track_grid $pin_layer_side y] 1] * $pin_pitch_tracks}]
 set end_pitch [expr {[lindex [track_grid $pin_layer_end x] 1] * $pin_pitch_tracks}]
 
-# west: each lane at its partition's height, from its south edge
-for {set lane 0} {$lane < $bank_count} {incr lane} {
-  set names [port_bits [list park${lane}_valid park${lane}_ready park${lane}_miss0* park${lane}_miss1* park${lane}_rob* park${lane}_payload*]]
-  lassign [lindex $bank_bounds $lane] low high
-  set last [place_edge_pins $names west $pin_layer_side [expr {$low + $lane_pin_margin}]]
-  if {$last > min($high, $pin_limit)} {
-    error "lane $lane pins reach $last um, above its partition or the pin limit"
+# pin line: the second revision's die height on the row grid, less a pin and a corner clearance; every
+# west, east and south pin stays below it, so that the second revision keeps them where they are
+set revision_height [snap_down [expr {$revision_height_share * $die_height}] $row_height]
+set pin_width [um [[$tech findLayer $pin_layer_side] getWidth]]
+set pin_line [expr {$revision_height - $pin_width - $pin_corner_clearance}]
+
+# pins of one edge may not share a stretch of it
+set claimed {}
+proc claim {edge label first last} {
+  foreach entry $::claimed {
+    lassign $entry other_edge other_label low high
+    if {$other_edge eq $edge && $first <= $high && $last >= $low} {
+      error [format "%s pins (%.3f to %.3f um) overlap %s pins on the %s edge" $label $first $last $other_label $edge]
+    }
   }
+  lappend ::claimed [list $edge $label $first $last]
 }
 
-# west: clock and reset at mid-height, the flush just below them
+# west: each lane from its partition's south edge; where the pin line would cut a lane short, it starts
+# lower, and so may the lanes below it, but never below the partition under its own
+set track [expr {$side_pitch / $pin_pitch_tracks}]
+set limit $pin_line
+set lane_starts {}
+for {set lane [expr {$bank_count - 1}]} {$lane >= 0} {incr lane -1} {
+  set names [port_bits [list park${lane}_valid park${lane}_ready park${lane}_miss0* park${lane}_miss1* park${lane}_rob* park${lane}_payload*]]
+  set span [expr {([llength $names] - 1) * $side_pitch}]
+  set start [expr {min([lindex $bank_bounds $lane 0] + $lane_pin_margin, $limit - $span - $track)}]
+  if {$lane > 0 && $start < [lindex $bank_bounds [expr {$lane - 1}] 0]} {
+    error [format "lane %d pins would start at %.3f um, below the partition under its own" $lane $start]
+  }
+  lassign [place_edge_pins $names west $pin_layer_side $start] first last
+  if {$last > $limit} {
+    error [format "lane %d pins reach %.3f um, above %.3f um" $lane $last $limit]
+  }
+  claim west "lane $lane" $first $last
+  set lane_starts [linsert $lane_starts 0 $first]
+  set limit [expr {$first - $side_pitch}]
+}
+
+# west: clock and reset at mid-height, the flush just above them
 set middle [expr {$die_height / 2}]
 set names [port_bits {clk rst_n}]
-place_edge_pins $names west $pin_layer_side $middle
+lassign [place_edge_pins $names west $pin_layer_side $middle] first last
+claim west "clock and reset" $first $last
 set names [port_bits {flush_valid flush_rob*}]
-place_edge_pins $names west $pin_layer_side [expr {$middle - ([llength $names] + 1) * $side_pitch}]
+lassign [place_edge_pins $names west $pin_layer_side [expr {$last + $side_pitch}]] first last
+claim west flush $first $last
 
-# south: fills at the south end of the west spine
+# south: fills beside the merge control, at the west end of the south edge
 set names [port_bits {fill0_valid fill0_id* fill1_valid fill1_id*}]
-set last [place_edge_pins $names south $pin_layer_end 1.0]
-if {$last > $west} {
-  error "fill pins reach $last um, beyond the west spine"
+lassign [place_edge_pins $names south $pin_layer_end 1.0] first last
+if {$last > $merge_width} {
+  error "fill pins reach $last um, beyond the merge control"
 }
 
 # east: reinsertion ports and credits centred on mid-height
@@ -406,15 +445,15 @@ for {set port 0} {$port < 4} {incr port} {
   lappend names {*}[port_bits [list rein${port}_valid rein${port}_data* rein${port}_credit]]
 }
 set span [expr {[llength $names] * $side_pitch}]
-set last [place_edge_pins $names east $pin_layer_side [expr {$middle - $span / 2}]]
-if {$last > $pin_limit} {
-  error "reinsertion pins reach $last um, above the pin limit"
+lassign [place_edge_pins $names east $pin_layer_side [expr {$middle - $span / 2}]] first last
+if {$last > $pin_line} {
+  error "reinsertion pins reach $last um, above the pin line"
 }
 
 # north: test pins at the west end, then the register interface over the rest of the west spine, where
 # the register block and the stall counters sit
 set names [port_bits {scan_en scan_in* scan_out*}]
-set last [place_edge_pins $names north $pin_layer_end 1.0]
+lassign [place_edge_pins $names north $pin_layer_end 1.0] first last
 set names [port_bits {axi_clk axi_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
 set span [expr {[llength $names] * $end_pitch}]
 place_edge_pins $names north $pin_layer_end [expr {max($last + $end_pitch, ($west - $span) / 2)}]
@@ -446,12 +485,12 @@ set lines [list \
   [format "die %.3f x %.3f um, aspect %.2f" $die_width $die_height [expr {$die_height / $die_width}]] \
   [format "partition %.3f x %.3f um, pitch %.3f um, channel %.3f um" $bank_width $bank_height $bank_pitch $channel] \
   [format "partition origins on a grid of %.3f x %.3f um" $grid_x $grid_y] \
-  [format "west spine %.3f um, east spine %.3f um, south strip %.3f um, north strip %.3f um" $west $east $south $north] \
+  [format "west spine %.3f um, east spine %.3f um, column from %.3f um, north strip %.3f um" $west $east $column_bottom $north] \
   [format "top cells %.1f um2 with scan twins, taps %.1f um2, free area %.1f um2" $top_cell_area $tap_area $free_area] \
   [format "utilization %.1f%% of the free area, %.1f%% of the core less partitions" \
     [expr {100 * ($top_cell_area + $tap_area) / $free_area}] [expr {100 * ($top_cell_area + $tap_area) / ($core_area - $bank_area)}]] \
-  [format "pin limit %.3f um" $pin_limit] \
-  [format "regions: lanes %.3f um wide, merge control %.3f x %.3f um, staging from %.3f to %.3f um" $lane_strip [expr {$west - $bank_halo - $lane_strip}] $merge_top $staging_low $staging_high]]
+  [format "second revision's die height %.3f um, pin line %.3f um, lanes' pins from %s um" $revision_height $pin_line [lmap value $lane_starts {format %.3f $value}]] \
+  [format "regions: lanes %.3f um wide, merge control %.3f x %.3f um, staging from %.3f to %.3f um" $lane_strip $merge_width $merge_top $staging_low $staging_high]]
 file mkdir $build/reports
 set summary [open $build/reports/floorplan.txt w]
 puts $summary [join $lines \n]

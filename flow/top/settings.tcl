@@ -18,13 +18,17 @@ set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*}
 
-# floorplan, in um
+# floorplan, in um; the outline keeps the die area frozen at RTL freeze (the specification's section RTL
+# freeze) at the specified aspect of about 1:2, height over width
+set die_area 120440.0
+set die_aspect 2.0
+set die_aspect_min 1.8
+set die_aspect_max 2.2
 set bank_count 8
 set channel_width 5.0
 set channel_limit 10.0
 set west_spine_width 15.0
 set east_spine_width 12.0
-set south_strip_height 4.0
 set north_strip_height 5.0
 set bank_halo 0.5
 set tap_distance 25
@@ -37,10 +41,10 @@ set scan_twins {
 }
 
 # units held in regions, by instance name; a lane's number goes in its patterns
-set lane_patterns {u_lane%d.*}
+set lane_patterns {u_lane%d.* u_lane%d_reset.*}
 set merge_patterns {
   u_merge_control.* u_fill_pipe.* u_command_pipe.* u_id_table.* u_slot_table.* u_group_queue.*
-  u_release_queue.* u_record_queue.*
+  u_release_queue.* u_record_queue.* u_merge_reset.*
 }
 set staging_patterns {u_stage*.* u_arbiter.*}
 set lane_utilization 0.5
@@ -50,9 +54,9 @@ set region_utilization 0.6
 # ceiling on the top's cells over the spines and strips, held by the floorplan check
 set target_utilization 0.55
 
-# merge control block, height over width, and its own utilization, lower than the other regions' because
-# its miss-ID table is the densest wiring of the top; staging takes half the column's height
-set merge_aspect 1.4
+# merge control block, with its own utilization, lower than the other regions' because its miss-ID table is
+# the densest wiring of the top; its height is what the column leaves, and staging takes half the column's
+# height
 set merge_utilization 0.5
 set staging_height_share 0.5
 
@@ -63,8 +67,10 @@ set pin_layer_side M4
 set pin_layer_end M5
 set pin_pitch_tracks 2
 
-# pins stay below this share of the die height, so that the second revision keeps them
-set pin_height_share 0.92
+# west, east and south pins stay below the second revision's die, this share of the height, by a pin
+# and a clearance, so that the second revision keeps them
+set revision_height_share 0.92
+set pin_corner_clearance 1.0
 set lane_pin_margin 1.0
 
 # power grid

@@ -1,4 +1,4 @@
-.PHONY: floorplan-top pdn-top place-top picture-top check-floorplan-top check-floorplan-top-bad grid-study-top
+.PHONY: floorplan-top pdn-top place-top picture-top check-floorplan-top check-floorplan-top-bad grid-study-top long-paths-top
 .PHONY: cts-top grt-top route-top eco-top finish-top gds-top
 
 TOP := wib_top
@@ -147,13 +147,21 @@ TOP_CHECK = python3 scripts/check_floorplan.py --level top --settings flow/top/s
 check-floorplan-top: $(TOP_BUILD)/place.odb
 	$(TOP_CHECK) --scan-def $(TOP_BUILD)/scan.def --def $(TOP_BUILD)/place.def
 
-# the check is seen to reject a top with a wide channel, a partition out of the column and misplaced pins
+# the check is seen to reject a top with a wide channel, a partition out of the column and misplaced pins,
+# an outline far from 1:2, and a pin below 92% of the height but above the pin line
+TOP_BAD_CASES := top_floorplan_bad:channels top_outline_bad:outline top_pin_line_bad:pin.heights
+
 check-floorplan-top-bad:
-	@if $(TOP_CHECK) --scan-def tests/cases/top_floorplan_bad.def --def tests/cases/top_floorplan_bad.def; then \
-	  echo "check_floorplan.py passed a bad top floorplan"; exit 1; \
-	else \
-	  echo "check_floorplan.py rejected the bad top floorplan, as it should"; \
-	fi
+	@for entry in $(TOP_BAD_CASES); do \
+	  case=tests/cases/$${entry%%:*}.def; rule=$${entry#*:}; \
+	  if $(TOP_CHECK) --scan-def $$case --def $$case > $(BUILD)/$${entry%%:*}.txt 2>&1; then \
+	    echo "check_floorplan.py passed $$case"; exit 1; \
+	  elif grep -q "^FAIL $$rule:" $(BUILD)/$${entry%%:*}.txt; then \
+	    echo "check_floorplan.py rejected $$case at rule $$rule, as it should"; \
+	  else \
+	    cat $(BUILD)/$${entry%%:*}.txt; echo "check_floorplan.py rejected $$case, but not at rule $$rule"; exit 1; \
+	  fi; \
+	done
 
 # grid study: the drop of each rail with the partitions' power alone, from the power grid's DEF; a design
 # aid for the grid in minutes, not a sign-off check (the partitions' power is that of the top's sign-off run 011)
@@ -172,3 +180,11 @@ grid-study-top: $(TOP_BUILD)/pdn.odb
 	  grep -q "Worstcase IR drop" $(GRID_STUDY)/$$net.log || { tail -n 20 $(GRID_STUDY)/$$net.log; exit 1; }; \
 	  echo "$$net: $$(grep 'Worstcase IR drop' $(GRID_STUDY)/$$net.log | tr -s ' '), $$(grep 'Percentage drop' $(GRID_STUDY)/$$net.log | tr -s ' ')"; \
 	done | tee $(GRID_STUDY)/summary.txt
+
+# the one-cycle paths that the column's length stretches, timed at a stage's database (place, cts or grt)
+LONG_PATHS_STAGE ?= grt
+long-paths-top:
+	@mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) LONG_PATHS_STAGE=$(LONG_PATHS_STAGE) $(PNR) -log $(TOP_BUILD)/logs/long_paths.log flow/top/long_paths.tcl > /dev/null 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/logs/long_paths.log; exit 1; }
+	@grep -m 4 "^[a-z].*: slack" $(TOP_BUILD)/reports/long_paths_$(LONG_PATHS_STAGE).txt

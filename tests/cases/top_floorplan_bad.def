@@ -1,10 +1,14 @@
-# planted faults: bank 5 leaves a 12 um channel, bank 7 stands east of the column, a gate sits in a channel, lane 0 has a register beside bank 6, park7_valid lies above 92% of the die height, park2_valid is at bank 5's height, fill0_valid is on the east edge, rein0_valid on the west edge and s_axi_awvalid on M8
+# planted faults: bank 5 leaves a 12 um channel, bank 7 stands east of the column, a gate sits in a channel, lane 0 has a register beside bank 6, park7_valid lies above the pin line, park2_valid is at bank 5's height, fill0_valid is on the east edge, rein0_valid on the west edge and s_axi_awvalid on M8
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN wib_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 204444 383000 ) ;
+
+REGIONS 1 ;
+    - merge ( 0 0 ) ( 20000 10000 ) ;
+END REGIONS
 
 COMPONENTS 10 ;
     - u_bank0 wib_bank + FIXED ( 24192 10800 ) N ;
