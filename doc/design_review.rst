@@ -294,3 +294,62 @@ rewritten model found in the RTL's scheme, fixed in the RTL after the freeze.
        every slot holds a waiting group", "late park beside the park that
        takes the last slot" and "fill queued after empty cycles while the late
        park waits"
+
+Outline at 1:2
+--------------
+
+The top was floorplanned again at about 1:2 after the base revision had
+signed off at 1:1.23. The cases below were found by working the new outline
+against the budgets before it was built, and each was then checked on the
+build of the new floorplan (run 013).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - OL-1
+     - The column starts about 110 um further north. Lane 7's record must
+       still reach its record queue in the merge control one cycle after
+       acceptance, about 333 um against 185 um, together with that cycle's
+       fills, and the park command runs about 150 um further to bank 7
+       inside the park loop. A stage on either path delays the fills and
+       makes fill to reinsertion 10 cycles.
+     - Serious
+     - None needed. The paths are timed at the trial placement and global
+       route before the outline is adopted, and close with the record queues
+       at the merge block's north-west corner.
+     - ``make long-paths-top`` at placement and global route (run 013), and
+       the latency run at 9 cycles
+   * - OL-2
+     - With a base 490.32 um high, 92% of the height is 451.09 um, but the
+       second revision's die on the row grid ends at 450.90 um. A lane-7 pin
+       pushed up to the 92% line lies outside the second revision's die.
+     - Serious
+     - The pin line is the second revision's die height on the row grid less
+       a pin width and a 1 um clearance. The floorplan places every west,
+       east and south pin below it and starts lane 7 lower where the line
+       cuts it short.
+     - Floorplan check, rule pin heights, which rejects a pin at 450.95 um
+       on a 490.32 um die (bad case ``top_pin_line_bad``)
+   * - OL-3
+     - The merge-control block reaches under the column, outside the spines
+       where the plan puts the top's logic.
+     - Minor
+     - A stated departure. The specification's section Floorplan and the
+       README's targets table give the arrangement and the merge control's
+       size as its reason.
+     - Specification, section Floorplan
+   * - OL-4
+     - The second revision's column must still fit above this base's merge
+       block, eight partitions of at least 36.99 um each below a die of
+       451.17 um.
+     - Serious
+     - The base column starts at 110.16 um, which leaves 341.01 um. Partitions
+       of 37.80 um on a 43.20 um pitch (5.40 um channels) need 340.20 um,
+       and on a 41.04 um pitch (3.24 um channels) 325.08 um.
+     - Floorplan report of run 013

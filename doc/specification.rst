@@ -884,11 +884,12 @@ The banks have no non-scan flop.
 Floorplan
 ---------
 
-The top is 313.254 x 384.480 um, an aspect of 1:1.23, with the eight partitions
-in one column and bank 0 at the south. The partitions stand on a 47.52 um pitch
-with 5.13 um channels between them. The west spine is 112.320 um wide and the
-east spine 34.128 um. A strip of 4.32 um lies below bank 0 and one of 5.13 um
-above bank 7. The strips and the channels carry wires only.
+The top is 245.484 x 490.590 um, an aspect of 1:2.00, with the die area of the
+outline frozen at RTL freeze (120,440 um²). The eight partitions stand in one
+column with bank 0 at the south, on a 47.52 um pitch with 5.13 um channels
+between them. The column starts at 110.16 um and ends 5.40 um below the north
+edge. The west spine is 43.200 um wide and the east spine 35.478 um. The
+channels and the strip above bank 7 carry wires only.
 
 .. list-table:: Top regions
    :header-rows: 1
@@ -897,32 +898,39 @@ above bank 7. The strips and the channels carry wires only.
    * - Region
      - Content
    * - West edge, 3.132 um wide
-     - Lane registers, each at its bank's height
-   * - West spine, south-west block
-     - The merge control, x 3.13 to 111.82 um and
-       y 0 to 151.74 um, 108.7 x 151.7 um with a height 1.4 times its width.
-       It holds 59,040 cells of 8,216 um² and is sized for 50% fill.
+     - Lane registers and the lane's reset copy, each at its bank's height
+   * - South-west corner, below bank 0
+     - The merge control, x 0 to 153.79 um and y 0 to 105.03 um, with its
+       own reset copy. It holds about 8,200 um² of cells and is sized for 50%
+       fill.
    * - West spine, above the block
      - The flush pipe and the core reset synchronizer at mid height beside
-       ``clk`` and ``rst_n``, and wires
+       ``clk`` and ``rst_n``, the command relays, and wires
    * - East spine
-     - Staging buffers and arbiter from y 98.28 to 286.20 um, beside the
+     - Staging buffers and arbiter from y 151.47 to 339.12 um, beside the
        reinsertion pins
    * - North end
      - Register block and the ``axi_clk`` reset synchronizer
 
-The plan's outline is about 1:2, with thin spines. The merge control of the
-final RTL is a dense block of about 59,000 cells with many short internal nets.
-Spread over a 28 um strip and up the spine, its nets became long, and global
-route overflowed with 24.6% of the die over capacity. A full-width block 62 um
-high along the south edge at the plan's outline failed global route with 5,004
-congested edges, 170 of them short of tracks. A near-square block beside the
-fill pins routes, and its width sets the west spine's width and the die's
-aspect. An outline of 1:1.6 would need a west spine of about 40 um, which
-brings back the tall merge-control column that failed. The west spine above
-the block, about 26,000 um², is nearly empty. The east spine is sized for the
-staging buffers alone. Bank data reaches the staging buffers on M7 over the
-partitions.
+The merge control is a dense block of about 59,000 cells with many short
+internal nets, the ID table's lookups above all. Spread over a thin strip or up
+a spine its nets became long, and global route overflowed. It therefore keeps
+one near-square block in the south-west corner, against the west edge and
+below bank 0, beside the fill pins, and reaches 110.6 um under the column. This
+departs from the plan's rule that the top's logic sits in the spines. The
+block's height is what the column leaves below it at the frozen area and
+aspect, and its width follows from its cell area at 50%. The record queues'
+inputs and the command register lie at its north-west corner, nearest the
+lanes. The east spine is sized for the staging buffers alone, over half the
+column's height, and the west spine takes the rest of the width. Bank data
+reaches the staging buffers on M7 over the partitions.
+
+Every west, east and south pin lies below the pin line, which is the second
+revision's die height, 92% of the base height rounded down to the row grid
+(451.17 um), less a pin width and a clearance of 1 um, 450.146 um. Each lane's
+pins start 1 um above its partition's south edge. The pins of lane 7 would
+cross the pin line there, so they start at 437.05 um, 5.75 um below bank 7,
+and end at the line.
 
 .. list-table:: Top pins
    :header-rows: 1
@@ -931,19 +939,18 @@ partitions.
    * - Pins
      - Place
    * - ``park<L>_*``
-     - West edge at bank L's height. The pins of lane 7 end at 351.04 um.
+     - West edge, from 1 um above bank L's south edge, 13.06 um long. Lane 7
+       runs from 437.05 to 450.11 um.
    * - ``clk``, ``rst_n``, ``flush_*``
-     - West edge, mid height
+     - West edge, mid height, 245.34 to 246.40 um
    * - ``fill<K>_*``
-     - South edge, x 1.0 to 2.5 um
+     - South edge, x 1.02 to 2.46 um
    * - ``rein<P>_*``
-     - East edge, y 167 to 217 um
+     - East edge, y 220.38 to 270.20 um
    * - ``scan_*``, ``scan_en``
-     - North edge, x 1 to 8 um
+     - North edge, x 1.02 to 8.12 um
    * - ``axi_clk``, ``axi_rst_n``, ``s_axi_*``
-     - North edge, x 51 to 61 um
-
-Every west, east and south pin lies below 92% of the die height, 353.72 um.
+     - North edge, x 16.43 to 26.70 um
 
 A partition's core is 165.726 x 41.310 um and its die 166.806 x 42.390 um,
 about 4:1. In a bank the two SRAMs face each other across a 16 um gap at 70% of
@@ -984,9 +991,9 @@ partitions for long vertical buses. M8 and M9 carry power alone.
 
 In the second revision the north 8% of the die's height goes to the load-store
 unit. The partitions stay identical and are reshaped lower from the same RTL.
-Every west, east and south pin keeps its position, so each lies below 92% of
-the base die's height, and the north pins move with the north edge in the same
-order. The section Sizes and margins gives the figures.
+Every west, east and south pin keeps its position, so each lies below the pin
+line, and the north pins move with the north edge in the same order. The
+section Sizes and margins gives the figures.
 
 
 Power
