@@ -36,10 +36,13 @@ save_routed
 load_extracted eco_start
 report_stage eco_start
 
-# rounds of repair on the routed top until both corners meet
+# rounds of repair on the routed top until both corners meet with the ECO margins, which cover the
+# few picoseconds by which placement alone moves the routed slack between builds
 set round 0
 set drc_markers [count_markers $reports/route_drc.rpt]
-while {([worst_slack max] < 0 || [worst_slack min] < 0) && $round < $eco_rounds} {
+set setup_short [expr {$eco_setup_margin * 1e-12}]
+set hold_short [expr {$eco_hold_margin * 1e-12}]
+while {([worst_slack max] < $setup_short || [worst_slack min] < $hold_short) && $round < $eco_rounds} {
   incr round
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -49,10 +52,10 @@ while {([worst_slack max] < 0 || [worst_slack min] < 0) && $round < $eco_rounds}
   # a repair that is not needed would trade slack for area and move cells
   global_route -start_incremental
   repair_design
-  if {[worst_slack max] < 0} {
+  if {[worst_slack max] < $setup_short} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
-  if {[worst_slack min] < 0} {
+  if {[worst_slack min] < $hold_short} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   buffer_bare_ports eco$round

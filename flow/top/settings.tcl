@@ -222,7 +222,7 @@ proc load_extracted {name} {
 
 # repair rounds on the routed top, against extracted wires
 set eco_rounds 2
-set eco_setup_margin 2
+set eco_setup_margin 8
 set eco_hold_margin 3
 
 # fill
