@@ -33,6 +33,7 @@
       "rtl/wib_sram_128x64.sv",
       "rtl/wib_clock_gate.sv",
       "rtl/wib_reset_sync.sv",
+      "rtl/wib_reset_stage.sv",
       "rtl/wib_axi_regs.sv",
       "rtl/wib_command_pipe.sv",
       "rtl/wib_fill_pipe.sv",

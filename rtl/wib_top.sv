@@ -127,6 +127,11 @@ module wib_top
   // resets
   logic core_reset_n;
   logic axi_reset_n;
+  logic [BANKS-1:0] lane_reset_n;
+  logic merge_reset_n;
+  logic stage_reset_n;
+  logic flush_reset_n;
+  logic counter_reset_n;
   logic [BANKS-1:0] bank_reset_n;
 
   // control
@@ -222,19 +227,105 @@ module wib_top
     .rst_out_n (axi_reset_n)
   );
 
+  // one registered copy of the core reset for each region keeps every reset net inside its region. All
+  // copies load on the same edge, so the top's units leave reset in the same cycle.
+  wib_reset_stage u_lane0_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (lane_reset_n[0])
+  );
+
+  wib_reset_stage u_lane1_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (lane_reset_n[1])
+  );
+
+  wib_reset_stage u_lane2_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (lane_reset_n[2])
+  );
+
+  wib_reset_stage u_lane3_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (lane_reset_n[3])
+  );
+
+  wib_reset_stage u_lane4_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (lane_reset_n[4])
+  );
+
+  wib_reset_stage u_lane5_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (lane_reset_n[5])
+  );
+
+  wib_reset_stage u_lane6_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (lane_reset_n[6])
+  );
+
+  wib_reset_stage u_lane7_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (lane_reset_n[7])
+  );
+
+  wib_reset_stage u_merge_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (merge_reset_n)
+  );
+
+  wib_reset_stage u_stage_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (stage_reset_n)
+  );
+
+  wib_reset_stage u_flush_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (flush_reset_n)
+  );
+
+  wib_reset_stage u_counter_reset (
+    .clk       (clk),
+    .clear_n   (rst_n),
+    .rst_in_n  (core_reset_n),
+    .rst_out_n (counter_reset_n)
+  );
+
   // the banks enter reset with the pin and leave it one cycle after the top, so that no bank runs on its
   // power-up state in the cycles before the synchronized reset reaches it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_reset_n <= '0;
     end else begin
-      bank_reset_n <= {BANKS{core_reset_n}};
+      bank_reset_n <= lane_reset_n;
     end
   end
 
   // control bit into the core domain
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!flush_reset_n) begin
       core_enable <= 1'b1;
     end else begin
       core_enable <= axi_enable;
@@ -243,7 +334,7 @@ module wib_top
 
   wib_fill_pipe u_fill_pipe (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (merge_reset_n),
     .fill0_valid (fill0_valid),
     .fill0_id    (fill0_id),
     .fill1_valid (fill1_valid),
@@ -257,7 +348,7 @@ module wib_top
 
   wib_flush_pipe u_flush_pipe (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (flush_reset_n),
     .flush_valid (flush_valid),
     .flush_rob   (flush_rob),
     .bank_valid  (bank_flush_valid),
@@ -266,7 +357,7 @@ module wib_top
 
   wib_park_lane u_lane0 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (lane_reset_n[0]),
     .scan_en           (scan_en),
     .enable            (core_enable),
     .hold              (merge_behind),
@@ -297,7 +388,7 @@ module wib_top
 
   wib_park_lane u_lane1 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (lane_reset_n[1]),
     .scan_en           (scan_en),
     .enable            (core_enable),
     .hold              (merge_behind),
@@ -328,7 +419,7 @@ module wib_top
 
   wib_park_lane u_lane2 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (lane_reset_n[2]),
     .scan_en           (scan_en),
     .enable            (core_enable),
     .hold              (merge_behind),
@@ -359,7 +450,7 @@ module wib_top
 
   wib_park_lane u_lane3 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (lane_reset_n[3]),
     .scan_en           (scan_en),
     .enable            (core_enable),
     .hold              (merge_behind),
@@ -390,7 +481,7 @@ module wib_top
 
   wib_park_lane u_lane4 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (lane_reset_n[4]),
     .scan_en           (scan_en),
     .enable            (core_enable),
     .hold              (merge_behind),
@@ -421,7 +512,7 @@ module wib_top
 
   wib_park_lane u_lane5 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (lane_reset_n[5]),
     .scan_en           (scan_en),
     .enable            (core_enable),
     .hold              (merge_behind),
@@ -452,7 +543,7 @@ module wib_top
 
   wib_park_lane u_lane6 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (lane_reset_n[6]),
     .scan_en           (scan_en),
     .enable            (core_enable),
     .hold              (merge_behind),
@@ -483,7 +574,7 @@ module wib_top
 
   wib_park_lane u_lane7 (
     .clk               (clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (lane_reset_n[7]),
     .scan_en           (scan_en),
     .enable            (core_enable),
     .hold              (merge_behind),
@@ -514,7 +605,7 @@ module wib_top
 
   wib_merge_control u_merge_control (
     .clk              (clk),
-    .rst_n            (core_reset_n),
+    .rst_n            (merge_reset_n),
     .scan_en          (scan_en),
     .record_valid     (record_valid),
     .record_killed    (record_killed),
@@ -550,7 +641,7 @@ module wib_top
 
   wib_command_pipe u_command_pipe (
     .clk                (clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (merge_reset_n),
     .next_park_valid    (next_park_valid),
     .next_park_slot     (next_park_slot),
     .next_release_valid (next_release_valid),
@@ -578,7 +669,7 @@ module wib_top
   // that no bank input is more than half the column from its register; park commands go straight from
   // the command register, because the park credit loop has no cycle to spare
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
+    if (!merge_reset_n) begin
       relay_release_valid <= '0;
       relay_release_slot <= '0;
       relay_release_miss <= '0;
@@ -845,7 +936,7 @@ module wib_top
 
   wib_staging_buffer u_stage0 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .scan_en      (scan_en),
     .in_valid     (bank_out_valid[0]),
     .in_data      (bank_out_data[0]),
@@ -861,7 +952,7 @@ module wib_top
 
   wib_staging_buffer u_stage1 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .scan_en      (scan_en),
     .in_valid     (bank_out_valid[1]),
     .in_data      (bank_out_data[1]),
@@ -877,7 +968,7 @@ module wib_top
 
   wib_staging_buffer u_stage2 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .scan_en      (scan_en),
     .in_valid     (bank_out_valid[2]),
     .in_data      (bank_out_data[2]),
@@ -893,7 +984,7 @@ module wib_top
 
   wib_staging_buffer u_stage3 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .scan_en      (scan_en),
     .in_valid     (bank_out_valid[3]),
     .in_data      (bank_out_data[3]),
@@ -909,7 +1000,7 @@ module wib_top
 
   wib_staging_buffer u_stage4 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .scan_en      (scan_en),
     .in_valid     (bank_out_valid[4]),
     .in_data      (bank_out_data[4]),
@@ -925,7 +1016,7 @@ module wib_top
 
   wib_staging_buffer u_stage5 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .scan_en      (scan_en),
     .in_valid     (bank_out_valid[5]),
     .in_data      (bank_out_data[5]),
@@ -941,7 +1032,7 @@ module wib_top
 
   wib_staging_buffer u_stage6 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .scan_en      (scan_en),
     .in_valid     (bank_out_valid[6]),
     .in_data      (bank_out_data[6]),
@@ -957,7 +1048,7 @@ module wib_top
 
   wib_staging_buffer u_stage7 (
     .clk          (clk),
-    .rst_n        (core_reset_n),
+    .rst_n        (stage_reset_n),
     .scan_en      (scan_en),
     .in_valid     (bank_out_valid[7]),
     .in_data      (bank_out_data[7]),
@@ -973,7 +1064,7 @@ module wib_top
 
   wib_reinsert_arbiter u_arbiter (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (stage_reset_n),
     .head_valid  (head_valid),
     .head_data   (head_data),
     .head_load   (head_load),
@@ -997,7 +1088,7 @@ module wib_top
 
   wib_stall_counters u_stall_counters (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (counter_reset_n),
     .stalled        (stalled),
     .bank_occupancy (bank_occupancy),
     .write          (stall_write),
