@@ -88,9 +88,9 @@ set_output_delay {*}$axi -max $test_output $axi_test_outputs
 set_output_delay {*}$axi -min 0 $axi_test_outputs
 
 # resets
-# rst_n is asynchronous and reaches only the synchronizer and the ready registers' clears, so it is bounded to one clk period
+# rst_n is asynchronous and reaches only the clears of the synchronizer, the reset stages and bank_reset_n, so it is bounded to one clk period
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
-# its release is asynchronous, and the ready registers load 0 until the synchronizer has passed it on
+# its release is asynchronous, and the registers that it clears load 0 until the synchronizer has passed it on
 set_false_path -hold -from [get_ports rst_n]
 # axi_rst_n likewise, bounded to one axi_clk period
 set_max_delay [expr {2 * $clk_period}] -ignore_clock_latency -from [get_ports axi_rst_n]

@@ -37,10 +37,10 @@ set scan_twins {
 }
 
 # units held in regions, by instance name; a lane's number goes in its patterns
-set lane_patterns {u_lane%d.*}
+set lane_patterns {u_lane%d.* u_lane%d_reset.*}
 set merge_patterns {
   u_merge_control.* u_fill_pipe.* u_command_pipe.* u_id_table.* u_slot_table.* u_group_queue.*
-  u_release_queue.* u_record_queue.*
+  u_release_queue.* u_record_queue.* u_merge_reset.*
 }
 set staging_patterns {u_stage*.* u_arbiter.*}
 set lane_utilization 0.5
