@@ -17,7 +17,6 @@ module wib_tb;
   localparam int GUARD_CYCLES = 64;
 
   localparam int LATENCY_LIMIT = 9;
-  localparam int FILL_HOLD_CYCLES = 6;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -271,6 +270,13 @@ module wib_tb;
     end
   end
 
+  // clk edges from the rise of rst_n until the core takes inputs, and until park ready may first rise
+  localparam int CORE_RELEASE_EDGES = 3;
+  localparam int READY_RELEASE_EDGES = 6;
+
+  // fills and flushes start again in the first cycle in which the core takes inputs
+  localparam int FILL_HOLD_CYCLES = CORE_RELEASE_EDGES;
+
   // core clock edge: outputs, then the inputs of this cycle in the order of the merge control
   always @(posedge clk) begin
     core_edge();
@@ -285,7 +291,8 @@ module wib_tb;
     core_fell = 1'b0;
     in_reset = reset_start || (rst_n !== 1'b1);
     if (in_reset) begin
-      core_since_release = 0;
+      // a pulse that falls and rises between two edges is released by the edge that ends it
+      core_since_release = (rst_n === 1'b1) ? 1 : 0;
     end else if (core_since_release < 1000) begin
       core_since_release++;
     end
@@ -293,9 +300,9 @@ module wib_tb;
     // readies
     for (int lane = 0; lane < BANKS; lane++) begin
       accepted[lane] = (park_valid[lane] === 1'b1) && (park_ready[lane] === 1'b1);
-      if (judging && (in_reset || core_since_release <= 2) && park_ready[lane] !== 1'b0) begin
-        fail($sformatf("park%0d_ready is %b during core reset or in the two cycles after it", lane,
-                       park_ready[lane]));
+      if (judging && (in_reset || core_since_release <= READY_RELEASE_EDGES) && park_ready[lane] !== 1'b0) begin
+        fail($sformatf("park%0d_ready is %b during core reset or in the %0d cycles after it", lane,
+                       park_ready[lane], READY_RELEASE_EDGES));
       end else if (judging && $isunknown(park_ready[lane])) begin
         fail($sformatf("park%0d_ready is unknown", lane));
       end
@@ -362,7 +369,7 @@ module wib_tb;
         model.accept(lane, edge_count);
         park_total++;
       end
-      if (park_valid[lane] === 1'b1 && park_ready[lane] !== 1'b1 && core_since_release > 2) begin
+      if (park_valid[lane] === 1'b1 && park_ready[lane] !== 1'b1 && core_since_release > CORE_RELEASE_EDGES) begin
         if (stall_model[lane] != 32'hffff_ffff) begin
           stall_model[lane]++;
         end
