@@ -481,8 +481,9 @@ Core reset
 ~~~~~~~~~~
 
 Let ``rst_n`` fall in cycle t and rise in cycle r. The first cycle of the reset
-is t. The core leaves reset at the end of cycle r + 1, or r + 2 when ``rst_n``
-rises close to an edge, and takes inputs from the next cycle on.
+is t. The core leaves reset at the end of cycle r + 2, or r + 3 when ``rst_n``
+rises close to an edge, and takes inputs from the next cycle on. The banks
+leave reset one cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +493,7 @@ rises close to an edge, and takes inputs from the next cycle on.
      - Behaviour
    * - ``park<L>_ready``
      - Falls in cycle t as ``rst_n`` falls. It rises no earlier than cycle
-       r + 2, and no later than cycle r + 16 when the enable bit is set.
+       r + 6, and no later than cycle r + 16 when the enable bit is set.
    * - Parks held across the reset
      - A park whose valid stays high across the reset has its first valid cycle
        in the first cycle in which the core takes inputs.
@@ -712,7 +713,7 @@ budgets.
      - in
      - 1
      - reset register
-     - Synchronized core reset, one register stage after the synchronizer,
+     - Synchronized core reset, two register stages after the synchronizer,
        synchronous in the bank
    * - ``park_valid``
      - in

@@ -794,17 +794,65 @@ passes a two-flop synchronizer (``wib_reset_sync``), which asserts at once and
 releases two edges after the pin rises. ``rst_n`` is synchronized to ``clk``
 beside its pin, and ``axi_rst_n`` to ``axi_clk`` at the north end. Every other
 register resets synchronously from its synchronized reset, because no ASAP7
-scan flop has an asynchronous reset. Each partition receives the synchronized
-core reset through a register stage and treats its own ``rst_n`` as
-synchronous. That stage is cleared asynchronously by ``rst_n`` itself, so a
-partition enters reset with the pin and never runs on its power-up state while
-the synchronized reset is on its way.
+scan flop has an asynchronous reset.
 
-The port ready registers are the one exception. ``park<L>_ready`` is cleared
-asynchronously by ``rst_n`` itself, and ``s_axi_awready``, ``s_axi_wready`` and
+The synchronized core reset drives no unit directly. It feeds twelve reset
+stages (``wib_reset_stage``) of one flop each, and each stage is placed in the
+region that it serves and drives the resets of the units there. A stage is
+cleared asynchronously by ``rst_n`` and loads the synchronized reset, so it
+asserts with the pin and releases one edge after the synchronizer. The nets
+from the synchronizer to the stages have one load each and no logic, and every
+stage's own net stays inside its region. No reset net with a wide fan-out
+crosses the die in one cycle.
+
+.. list-table:: Core reset stages
+   :header-rows: 1
+   :widths: 28 28 44
+
+   * - Stage
+     - Region
+     - Units
+   * - ``u_lane<L>_reset``, L = 0 to 7
+     - West edge, at bank L's height
+     - ``u_lane<L>``, and ``bank_reset_n[L]``
+   * - ``u_merge_reset``
+     - South-west block
+     - Fill pipe, merge control, command pipe and relay registers
+   * - ``u_stage_reset``
+     - East spine
+     - Staging buffers and arbiter
+   * - ``u_flush_reset``
+     - West spine, mid height
+     - Flush pipe and the ``core_enable`` register
+   * - ``u_counter_reset``
+     - North end
+     - Stall counters
+
+Every stage loads the same synchronized reset at the same edge, so every unit
+of the top leaves reset in the same cycle. This matters because the units pass
+work to each other with no handshake that waits for the end of reset. A lane
+sends its park record to the merge control, the fill pipe sends fills to the
+lanes, and the staging buffers hand micro-ops to the arbiter, each in the cycle
+after it took them. A unit released one cycle before its neighbour would
+accept a transfer that the neighbour, still in reset, then drops. The stage
+flop carries a keep attribute so that synthesis keeps the twelve copies apart,
+although their inputs are the same.
+
+Each partition receives its reset from a register (``bank_reset_n[L]``) that
+loads its lane's stage, so it leaves reset one cycle after the top, and treats
+its own ``rst_n`` as synchronous. That register is also cleared asynchronously
+by ``rst_n``, so a partition enters reset with the pin and never runs on its
+power-up state while the synchronized reset is on its way. A lane raises
+``park<L>_ready`` only on a credit from its bank, and the bank issues credits
+only after its own reset has ended, so no park is accepted while the bank
+behind the lane is in reset.
+
+The port ready registers are the one exception to synchronous reset.
+``park<L>_ready`` is cleared asynchronously by its lane's reset stage, which
+clears with ``rst_n``, and ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` by ``axi_rst_n``, so that no port accepts a transfer in the
 cycle in which its reset pin falls. They rise no earlier than the first cycle
-after the synchronized reset ends.
+after the reset of the logic behind them ends.
 
 A core reset alone clears every micro-op, table, queue, credit and counter of
 the ``clk`` domain, so the occupancy and stall counters read 0. The control
@@ -867,7 +915,8 @@ clear that no ASAP7 scan flop offers.
        would also lengthen its settling path.
    * - ``park<L>_ready``, L = 0 to 7
      - 8
-     - Asynchronous clear from ``rst_n``. Each drives its pin directly, so its
+     - Asynchronous clear from the lane's reset stage, which clears with
+       ``rst_n``. Each drives its pin directly, so its
        faults stay observable.
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - 3
@@ -877,6 +926,11 @@ clear that no ASAP7 scan flop offers.
      - 8
      - Asynchronous clear from ``rst_n``. Each drives its partition's reset,
        whose faults show in the partition's scan chains after a reset.
+   * - Core reset stages, ``u_lane<L>_reset``, ``u_merge_reset``,
+       ``u_stage_reset``, ``u_flush_reset`` and ``u_counter_reset``
+     - 12
+     - Asynchronous clear from ``rst_n``. Each drives the resets of its
+       region, whose faults show in that region's scan chains after a reset.
 
 The banks have no non-scan flop.
 
@@ -1205,8 +1259,8 @@ every port is 0 ps, so that a bank meets hold at its inputs on its own.
      - arrive by 50%
      - 417 ps
      - 5.0 ns
-     - The synchronized core reset comes through a top register stage and is
-       synchronous in the bank, with a wide fan-out.
+     - The synchronized core reset comes through the lane's reset stage and
+       a top register, and is synchronous in the bank, with a wide fan-out.
    * - ``scan_en``, ``scan_in``
      - arrive by 40%
      - 333 ps
@@ -1260,7 +1314,7 @@ register grow by about 34 flops a slot, and the other units do not.
      - 40
 
 The top holds about 11,440 ``clk`` scan flops at 64, of which the staging
-buffers take 6,144, and 94 on ``axi_clk``. Its 23 non-scan flops are listed in
+buffers take 6,144, and 94 on ``axi_clk``. Its 35 non-scan flops are listed in
 section Modes and scan.
 
 .. list-table::
