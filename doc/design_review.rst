@@ -294,3 +294,40 @@ rewritten model found in the RTL's scheme, fixed in the RTL after the freeze.
        every slot holds a waiting group", "late park beside the park that
        takes the last slot" and "fill queued after empty cycles while the late
        park waits"
+
+Later changes
+-------------
+
+Changes to the RTL after freeze are reviewed against the budgets in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LC-1
+     - The synchronized core reset leaves ``u_core_reset`` at mid height on
+       the west edge and reaches every top unit in the same cycle, from the
+       merge control at the south-west corner to the staging buffers on the
+       east spine and the counters at the north end. Its release to
+       ``u_lane7.park_ready`` through a chain of repair buffers was the worst
+       path of the top's flow build in run 012, at +0.6 ps at SS. On a die of
+       about 245 x 490 um the same net spans about half the height and the
+       width in one cycle and fails setup.
+     - Serious
+     - A reset stage for each region (``wib_reset_stage``, section Resets of
+       Corbelo-WIB specification), cleared by ``rst_n`` and loading the
+       synchronized reset, so only single-load nets leave the synchronizer.
+       All stages release at the same edge, so every top unit leaves reset in
+       the same cycle and no port accepts a transfer that a unit still in
+       reset would drop. The core leaves reset one cycle later than before.
+     - reset_core (core reset in mid-traffic, with fills and flushes from the
+       first cycle in which the core takes inputs), review test "DR-9 valid
+       every cycle across each reset, alone", registers test "counters and
+       control during core reset", x check. Timing on the new die is not
+       run yet
