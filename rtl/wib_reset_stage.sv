@@ -5,10 +5,11 @@ module wib_reset_stage (
   output logic rst_out_n
 );
 
-  // kept apart in synthesis, as each copy is placed in the region that it serves
-  (* keep *) logic stage;
+  logic stage;
 
-  // clears with the pin, releases one edge after the synchronized reset
+  // clears with the pin and releases one edge after the synchronized reset. The flop is kept because
+  // synthesis would merge the copies, which are placed each in the region that it serves.
+  (* keep *)
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       stage <= 1'b0;
