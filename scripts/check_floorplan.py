@@ -614,9 +614,10 @@ def check_top(report, design, scan_design, macros, settings):
     if row <= 0:
         raise CheckError("no row height in the cell LEFs")
     revision_height = (share * height + 1e-6 * units) // row * row
-    merge = design["regions"].get("merge")
+    # placement drops the regions, so they come from the DEF of the floorplan's scan netlist
+    merge = design["regions"].get("merge") or scan_design["regions"].get("merge")
     if not merge:
-        raise CheckError("the DEF has no region merge")
+        raise CheckError("neither DEF has the region merge")
     merge_east = max(box[2] for box in merge)
     wrong = []
     high = []
