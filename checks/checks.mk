@@ -1,6 +1,6 @@
 .PHONY: checks checks-bad check-scan-bank check-scan-top check-scan-bad check-xprop check-xprop-bad \
   check-slvt-bank check-slvt-top check-slvt-bad check-clock-bank check-clock-top check-clock-bad \
-  check-flat check-flat-missing flat-timing-trial
+  check-flat check-flat-missing check-flat-unexplained flat-timing-trial
 
 include tools/checks.mk
 
@@ -20,7 +20,8 @@ CHECK_TOP_CHAINS ?= $(CHECK_TOP_BUILD)/reports/scan_chains.txt
 checks: check-scan-bank check-scan-top check-xprop check-slvt-bank check-slvt-top check-clock-bank \
   check-clock-top check-flat
 
-checks-bad: check-scan-bad check-xprop-bad check-slvt-bad check-clock-bad check-flat-missing
+checks-bad: check-scan-bad check-xprop-bad check-slvt-bad check-clock-bad check-flat-missing \
+  check-flat-unexplained
 
 # each check is one shell command, so that its bad case can run it and read its log
 need = { [ -n "$(strip $(1))" ] && [ -r "$(strip $(1))" ] || { echo "missing $(2): '$(strip $(1))'"; false; }; }
@@ -224,6 +225,31 @@ check-flat-missing:
 	  echo "flat timing refused to run without parasitics, as it should"; \
 	else \
 	  echo "flat timing failed, but not for the missing parasitics"; exit 1; \
+	fi
+
+# the top's extraction less the wires of the nets listed, whose drivers then have no parasitics
+# although they have loads
+FLAT_UNEXPLAINED := $(CHECKS_BUILD)/flat_unexplained
+FLAT_UNWIRED := tests/cases/flat_unwired_nets.txt
+
+check-flat-unexplained:
+	@rm -rf $(FLAT_UNEXPLAINED) && mkdir -p $(FLAT_UNEXPLAINED)
+	@for extraction in SS FF; do \
+	  awk 'NR == FNR { unwired[$$1] = 1; next } \
+	    /^\*NAME_MAP/ { names = 1 } /^\*PORTS/ { names = 0 } \
+	    names && ($$2 in unwired) { dropped[$$1] = 1 } \
+	    /^\*D_NET/ { skip = ($$2 in dropped); if (skip) found++ } \
+	    !skip { print } /^\*END/ { skip = 0 } \
+	    END { if (found != length(unwired)) exit 1 }' \
+	    $(FLAT_UNWIRED) $(subst CORNER,$$extraction,$(FLAT_TOP_SPEF)) > $(FLAT_UNEXPLAINED)/$$extraction.spef \
+	  || { echo "not every net of $(FLAT_UNWIRED) was found in the $$extraction extraction"; exit 1; }; \
+	done
+	@if $(call flat_timing,func:slow,$(FLAT_UNEXPLAINED),$(FLAT_TOP_NETLIST),$(FLAT_BANK_NETLIST),$(FLAT_UNEXPLAINED)/CORNER.spef,$(FLAT_BANK_SPEF),propagated); then \
+	  echo "flat timing passed with loaded nets left unwired"; exit 1; \
+	elif grep -q "^flat timing .* [1-9][0-9]* unexplained), fail" $(FLAT_UNEXPLAINED)/func_slow.log; then \
+	  echo "flat timing failed on the unwired nets, as it should"; \
+	else \
+	  echo "flat timing failed, but not for the unwired nets"; exit 1; \
 	fi
 
 # a trial of the script on netlists of the latest databases, with ideal clocks and no parasitics

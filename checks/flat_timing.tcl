@@ -77,15 +77,77 @@ puts $out "paths between registers; ports are left to the port budgets"
 close $out
 report_parasitic_annotation >> $report_file
 
-# drivers without parasitics, beyond ties and unloaded outputs, mean a netlist and SPEF that differ
-set drivers [expr {[llength [get_pins -hierarchical -filter "direction == output" *]] + [llength [all_inputs]]}]
-set in [open $report_file]
-set found [regexp {Found (\d+) unannotated drivers} [read $in] -> unannotated]
+# drivers without parasitics, each sorted by why it has no wire
+set unannotated_file [file rootname $report_file]_unannotated.txt
+report_parasitic_annotation -report_unannotated > $unannotated_file
+set in [open $unannotated_file]
+set listing [read $in]
 close $in
-if {!$found} {
-  error "flat timing: no count of drivers without parasitics in $report_file"
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers\.\n(.*)$} $listing -> unannotated whole partial partial_list]} {
+  error "flat timing: cannot read the list of drivers without parasitics in $unannotated_file"
 }
-set annotation_ok [expr {$trial || $unannotated <= 0.01 * $drivers}]
+
+# A net that holds its driver alone (an adder's unused carry, a port buffer on an unread input) was
+# never routed, so the extraction has no wire for it. The port name check keeps a partition's output
+# net, whose loads lie in the top, out of that class.
+proc driver_class {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    return unexplained
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return unconnected
+  }
+  set net_name [get_full_name $net]
+  set pins [get_pins -quiet -of_objects $net]
+  set ports [get_ports -quiet -of_objects $net]
+  if {[llength $pins] == 1 && [llength $ports] == 0 && [llength [get_pins -quiet $net_name]] == 0} {
+    return unloaded
+  }
+  return unexplained
+}
+
+set classes {unloaded unconnected unexplained}
+foreach class $classes {
+  set count($class) 0
+  set members($class) {}
+}
+foreach name [string trim $whole] {
+  set class [driver_class $name]
+  incr count($class)
+  lappend members($class) $name
+}
+foreach name [string trim $partial_list] {
+  incr count(unexplained)
+  lappend members(unexplained) "$name (partial)"
+}
+set drivers [expr {[llength [get_pins -hierarchical -filter "direction == output" *]] + [llength [all_inputs]]}]
+if {[llength $whole] != $unannotated || [llength $partial_list] != $partial} {
+  error "flat timing: $unannotated and $partial drivers counted, but [llength $whole] and [llength $partial_list] listed"
+}
+
+set out [open $report_file a]
+puts $out "drivers without parasitics, by class"
+foreach class $classes {
+  set cells {}
+  foreach name $members($class) {
+    set pin [get_pins -quiet [lindex $name 0]]
+    if {[llength $pin]} {
+      dict incr cells "[get_property [get_cells -of_objects $pin] ref_name]/[get_property $pin lib_pin_name]"
+    } else {
+      dict incr cells [lindex $name 0]
+    }
+  }
+  puts $out [format "  %-12s %6d  %s" $class $count($class) [lsort -stride 2 -index 1 -integer -decreasing $cells]]
+}
+foreach class {unexplained} {
+  foreach name $members($class) {
+    puts $out "  $class $name"
+  }
+}
+close $out
+set annotation_ok [expr {$trial || $count(unexplained) == 0}]
 report_tns -max >> $report_file
 report_tns -min >> $report_file
 report_checks -from $registers -to $registers -path_delay max -group_path_count 5 -fields {slew capacitance input_pin} -digits 1 >> $report_file
@@ -96,8 +158,8 @@ set verdict [expr {$met ? "pass" : "fail"}]
 if {$trial} {
   set verdict "$verdict, a trial and no sign-off figure"
 }
-set summary [format "flat timing %s %s setup %.1f ps hold %.1f ps, %d of %d drivers without parasitics, %s" \
-  $mode $corner $setup $hold $unannotated $drivers $verdict]
+set summary [format "flat timing %s %s setup %.1f ps hold %.1f ps, %d of %d drivers without parasitics (%d unloaded, %d unconnected, %d unexplained), %s" \
+  $mode $corner $setup $hold [expr {$unannotated + $partial}] $drivers $count(unloaded) $count(unconnected) $count(unexplained) $verdict]
 set out [open $report_file a]
 puts $out $summary
 close $out

@@ -41,7 +41,14 @@ and the top's at cbb24bf (the bank is unchanged between the two). Closed so far:
   The top's run at cbb24bf reads 1.67% of VDD and 1.35% of VSS against 2% (run 012).
 - Flat timing across the hierarchy from the sign-off extractions, between registers: +4.2 ps
   setup and +16.6 ps hold at SS, +5.4 ps hold at FF (build of cbb24bf). Port paths are left to the
-  sign-off timing's budgets.
+  sign-off timing's budgets. Every driver without parasitics is sorted into a class, and the check
+  fails on any driver outside the classes below (`make check-flat-unexplained` is its bad case).
+
+  | class | meaning | drivers (extractions of 7eb0379) |
+  |---|---|---|
+  | unloaded | the net holds its driver alone, so it was never routed: unused carry outputs (CON) of full adders and the port buffers on the unread AXI inputs (`s_axi_awaddr[1:0]`, `s_axi_araddr[1:0]`, `s_axi_wstrb`) | 1,111: 130 adder carries in each of the eight partitions, 63 adder carries and 8 port buffers in the top |
+  | unconnected | an adder's carry output pin with no net at all, which the timer still counts as a driver | 1, in the top |
+  | unexplained | any other driver, or one whose net is only partly annotated | 0 |
 - The project's own scripts on the routed build of cbb24bf: scan shift through all 37 chains of the
   top and the four of the bank, the clock trees, the SLVT share (5.32% with the partitions), the
   floorplans and the four-state reset check pass, and each of the bad-input cases fails as it
