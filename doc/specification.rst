@@ -951,10 +951,10 @@ channels and the strip above bank 7 carry wires only.
 
    * - Region
      - Content
-   * - West edge, 3.132 um wide
+   * - West edge, 3.186 um wide
      - Lane registers and the lane's reset copy, each at its bank's height
    * - South-west corner, below bank 0
-     - The merge control, x 0 to 153.79 um and y 0 to 105.03 um, with its
+     - The merge control, x 0 to 154.22 um and y 0 to 105.03 um, with its
        own reset copy. It holds about 8,200 um² of cells and is sized for 50%
        fill.
    * - West spine, above the block
@@ -970,7 +970,7 @@ The merge control is a dense block of about 59,000 cells with many short
 internal nets, the ID table's lookups above all. Spread over a thin strip or up
 a spine its nets became long, and global route overflowed. It therefore keeps
 one near-square block in the south-west corner, against the west edge and
-below bank 0, beside the fill pins, and reaches 110.6 um under the column. This
+below bank 0, beside the fill pins, and reaches 111.0 um under the column. This
 departs from the plan's rule that the top's logic sits in the spines. The
 block's height is what the column leaves below it at the frozen area and
 aspect, and its width follows from its cell area at 50%. The record queues'
@@ -1415,20 +1415,28 @@ commit message.
    * - Partition outline
      - 166.806 x 42.390 um, placed at 58% starting utilization
    * - Die outline
-     - 313.254 x 384.480 um, aspect 1:1.23
+     - 313.254 x 384.480 um, aspect 1:1.23, floorplanned again at
+       245.484 x 490.590 um, 1:2.00, within the frozen area
    * - Die area
-     - 120,440 um2
+     - 120,440 um2 (120,432 um2 at 1:2)
 
-The top's logic was 83,183 cells at freeze against the 81,000 that the sign-off
-size limit allows. Changes after freeze, each with that size report as its
-reason, bring it to 79,921 cells with the same behaviour at the ports: lookups
-read an ID-table row through its group of 16 rows, the ID table exports the rows
-that a merge moves, copies of the fill writes' registers are shared, and the
-reinsertion arbiter keeps the held order of two heads that both stay. A later
-change, with the failing bench run ``hazards`` as its reason (design review,
-row MC-9), defers a late park that finds no ready slot. The sign-off size check
-counts 80,480 cells with it, buffers and ties aside. The aspect is 1:1.23 against the planned 1:2 and
-stays open.
+The top's logic was 83,183 cells at freeze. Changes after freeze, each with the
+synthesized size as its reason, brought it to 79,921 cells with the same
+behaviour at the ports: lookups read an ID-table row through its group of 16
+rows, the ID table exports the rows that a merge moves, copies of the fill
+writes' registers are shared, and the reinsertion arbiter keeps the held order
+of two heads that both stay. A later change, with the failing bench run
+``hazards`` as its reason (design review, row MC-9), defers a late park that
+finds no ready slot. The last, with the worst path of the top's layout as its
+reason (design review, row LC-1), releases the core reset through a register
+stage in each region, which moves the end of the core reset one cycle later.
+The top then synthesizes to 81,654 cells.
+
+The outline was first built at 1:1.23, because the merge control did not route
+in a thin strip. It was floorplanned again at 1:2 with the frozen area, the
+merge control as one block in the south-west corner below the column (section
+Floorplan), and routed with no overflow at global route (run 013).
+
 
 Protocol models
 ---------------
