@@ -2633,6 +2633,42 @@ module wib_tb;
     expect_read(12'h100, 32'h0);
     end_test($sformatf("%0d groups", count));
 
+    // a full bank has no free entry in either allocator, so the entries of each released group all pass
+    // through the low allocator, and releasing every group once in turn sends each entry through it
+    begin_test("bank 0 kept full while each group is released and parked again");
+    steps(10);
+    fill_bank(0, 0, 1'b1, -1, -1, ops, victim);
+    count = ops.size();
+    more.delete();
+    if (count < 60 || victim == null) begin
+      fail($sformatf("bank 0 took only %0d one-micro-op groups before its ready fell", count));
+    end else begin
+      for (int i = 0; i < count; i++) begin
+        fill_now(int'(ops[i].miss0));
+        wait_emitted(ops[i:i]);
+        expect_tag(ops[i:i], int'(ops[i].miss0));
+        if (victim != null) begin
+          op = victim;
+          victim = null;
+        end else begin
+          op = park(0, int'(ops[i].miss0), int'(ops[i].miss0));
+        end
+        wait_accepted('{op}, 100);
+        more.push_back(op);
+      end
+      steps(5);
+      foreach (more[i]) begin
+        fill_now(int'(more[i].miss0));
+      end
+      wait_emitted(more, 400);
+      foreach (more[i]) begin
+        expect_tag(more[i:i], int'(more[i].miss0));
+      end
+    end
+    wait_idle();
+    expect_read(12'h100, 32'h0);
+    end_test($sformatf("%0d groups released in turn", count));
+
     begin_test("merges in bank 0 onto a group of the sixth slot segment");
     for (int variant = 0; variant < 16; variant++) begin
       wib_op first[$];
