@@ -368,6 +368,15 @@ contention means that no park is accepted in cycle t, that the block is not
 still deciding the parks or fills of earlier cycles, that no park or fill
 changed the fill's group in the cycle before, and that the ports hold credit.
 
+A late park that the block defers because no group slot is free is sent no
+later than cycle t + 18, where t is the cycle of a fill that completes a group
+of one micro-op in another bank and so returns a slot. This holds when, of the
+parks accepted before t, at most one is not yet placed and it waits for the
+slot that an earlier fill returns, no further park is accepted from cycle t on,
+and the ports hold credit. The late park's lane regains its park credit only
+once the park is placed, but ready shows that only on a lane without spare
+credits, so the bound is stated on the reinsertion ports.
+
 Credits
 ~~~~~~~
 

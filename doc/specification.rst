@@ -315,6 +315,22 @@ waiting miss whose fill comes after the late park. With ``MISSES`` slots and
 without a further fill, but a late park names no new ID. This case is listed
 as MC-9 in Corbelo-WIB design review.
 
+The interface bounds a deferred late park at 18 cycles after the fill that
+returns its slot. With no other arrival waiting, the fill reaches the merge
+control two cycles after the pins and its release is decided two cycles later.
+The slot returns to the pool while that release is in the command register,
+its segment's ready register offers it in the cycle after, and the empty group
+that opens for the deferred park in every idle cycle places the park three
+cycles after the fill's release. The late queue releases it in the next cycle,
+and its micro-op reaches the east pins seven cycles after its release, as on
+the fill path. That gives 15 cycles. The bound allows three more for the one
+park that may wait for the slot of an earlier fill, which holds the later fill
+in the arrival queue until that slot returns, and for the empty cycles recorded
+before the queued fill, which the empty groups count off first. In the bench
+(models run, hazards test of the deferred late park, 36 rounds with the fill
+one to five cycles behind the waiting park) the park was sent 18 cycles after
+the fill in every round.
+
 Releases. Each cycle the merge control decides at most two releases (``rel0``
 and ``rel1``), to different slots, from these candidates in this order of
 priority.

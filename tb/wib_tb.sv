@@ -17,6 +17,10 @@ module wib_tb;
   localparam int GUARD_CYCLES = 64;
 
   localparam int LATENCY_LIMIT = 9;
+
+  // a late park deferred for want of a slot is on the reinsertion ports by cycle t + this, after the fill of
+  // cycle t that returns a slot, when only fills and one park waiting for a slot were accepted before t
+  localparam int DEFERRED_PARK_LIMIT = 18;
   localparam int FILL_HOLD_CYCLES = 6;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -3207,6 +3211,62 @@ module wib_tb;
       rounds++;
     end
     end_test($sformatf("%0d rounds, late park out at most %0d cycles after the queued fill", rounds, worst));
+
+    // every slot stays held, so each round's late park is deferred until a fill returns a slot. the park on
+    // miss 9 waits for the slot of its own fill, and the fill of miss 18 queues behind it after a gap of one
+    // to five cycles
+    begin_test("hazards deferred late park sent within the limit after the fill that returns its slot");
+    wait_idle();
+    ops.delete();
+    for (int miss = 0; miss < MISSES; miss++) begin
+      ops.push_back(park(miss % BANKS, miss, miss));
+    end
+    wait_accepted(ops, 600);
+    wait_idle();
+    join_op = ops[9];
+    own_op = ops[18];
+    worst = 0;
+    rounds = 0;
+    for (int round = 0; round < 36; round++) begin
+      late_op = park(0, MISSES, MISSES);
+      wait_accepted('{late_op});
+      steps(4);
+      behind_op = park(3, 9, 9);
+      wait_accepted('{behind_op});
+      fill_now(9);
+      new_op = park(1, 9, 9);
+      steps(2 + round % 3 + (round / 3) % 3);
+      cycle = edge_count + 1;
+      fill_now(18);
+      wait_emitted('{late_op, own_op, join_op, behind_op}, 200);
+      expect_tag('{late_op}, MISSES);
+      expect_tag('{own_op}, 18);
+      expect_tag('{join_op, behind_op}, 9);
+      if (total_errors() != test_errors_at_start) begin
+        break;
+      end
+      if (late_op.emit_cycle - cycle > DEFERRED_PARK_LIMIT) begin
+        fail($sformatf("round %0d: %s sent %0d cycles after the fill of miss 18, limit %0d", round,
+                       late_op.describe(), late_op.emit_cycle - cycle, DEFERRED_PARK_LIMIT));
+        break;
+      end
+      worst = (late_op.emit_cycle - cycle > worst) ? late_op.emit_cycle - cycle : worst;
+      wait_accepted('{new_op});
+      join_op = new_op;
+      own_op = park(2, 18, 18);
+      wait_accepted('{own_op});
+      wait_idle();
+      rounds++;
+    end
+    fill_two(9, 18);
+    for (int miss = 0; miss < MISSES; miss++) begin
+      if (miss != 9 && miss != 18) begin
+        fill_now(miss);
+      end
+    end
+    wait_emitted(ops, 400);
+    wait_emitted('{join_op, own_op}, 400);
+    end_test($sformatf("%0d rounds, late park out at most %0d cycles after the fill", rounds, worst));
     drain(400);
   endtask
 
