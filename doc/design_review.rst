@@ -294,3 +294,47 @@ rewritten model found in the RTL's scheme, fixed in the RTL after the freeze.
        every slot holds a waiting group", "late park beside the park that
        takes the last slot" and "fill queued after empty cycles while the late
        park waits"
+
+Bench findings
+--------------
+
+Cases found while answering survivors of the mutant check and bounding the
+merge control's queues, after the freeze. The RTL is unchanged by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BF-1
+     - Every slot holds a waiting group, so a late park is deferred. A fill
+       returns a slot while the arrival queue holds a fill behind a park
+       that waits for the slot of an earlier fill. A gap of a queue entry
+       that is lost or counted down in the wrong entry changes the empty
+       groups before the fill and delays the late park by a few cycles, which
+       no port property bounded.
+     - Minor
+     - Bound stated in Corbelo-WIB interface, section Release rule: the late
+       park is sent by cycle t + 18 after the fill of cycle t that returns
+       its slot, derived in Corbelo-WIB specification, section Late parks.
+     - models run, hazards test "deferred late park sent within the limit
+       after the fill that returns its slot" (18 cycles in each of 36
+       rounds). It does not yet reach the queue entries that the two
+       mutants change, so neither is caught.
+   * - BF-2
+     - Eight lanes each offer a park on two new misses in every cycle, and
+       the fills of those misses then arrive two a cycle. Each such park is
+       decided in a step of its own, the lanes' ready falls only after eight
+       arrivals wait, and fills cannot be held back, so the fills fill the
+       32-entry arrival queue while the parks are still in decision.
+     - Serious
+     - None in the frozen RTL. The queue fills while the fills still arrive,
+       and the overflow assertion of the arrival queue fails. The design
+       needs either a bound on the decision time of the parks that the queue
+       holds or a deeper queue.
+     - review run, test "backlog parks on two misses on every lane, then two
+       fills every cycle", failing on the RTL and listed as open

@@ -285,6 +285,14 @@ alone can add arrivals that the block cannot hold back. An assertion watches
 for overflow. Across the bench's random seeds 1 to 24 the deepest backlog was
 28 arrivals.
 
+The backlog is not bounded by the design. Parks on two different new misses
+are decided one a step, and ready falls only after eight arrivals wait, so
+eight such arrivals on every lane hold the decision for tens of cycles. Fills
+of their misses at two a cycle then fill the queue. In the review run's
+backlog test all 32 entries fill while the fills still arrive, and the
+overflow assertion fails at the next push. The case is listed as BF-2 in
+Corbelo-WIB design review.
+
 Fills. A fill whose ID is below ``MISSES`` and waiting clears the waiting bit
 and decrements the count of its slot. The ID may be reused from the next cycle,
 since the parks of later arrivals are decided after the fill. When the count

@@ -2707,6 +2707,29 @@ module wib_tb;
     end_test();
   endtask
 
+  // every lane offers a park on two new misses each cycle, and their fills follow two a cycle. each such
+  // park takes a step of its own, so the fills queue behind the parks still in decision
+  task automatic run_backlog();
+    wib_op ops[$];
+    begin_test("backlog parks on two misses on every lane, then two fills every cycle");
+    wait_idle();
+    for (int round = 0; round < 8; round++) begin
+      for (int lane = 0; lane < BANKS; lane++) begin
+        ops.push_back(park(lane, (BANKS * round + lane) % 48, 48 + (BANKS * round + lane) % 48));
+      end
+    end
+    wait_accepted(ops, 400);
+    for (int miss = 0; miss < 48; miss++) begin
+      fill_two(miss, 48 + miss);
+    end
+    wait_emitted(ops, 600);
+    foreach (ops[i]) begin
+      expect_tag(ops[i:i], int'(ops[i].miss1));
+    end
+    end_test();
+    drain(400);
+  endtask
+
   // ordering rules inside one cycle
   task automatic run_ordering();
     wib_op a;
@@ -3384,7 +3407,11 @@ module wib_tb;
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "registers": run_registers();
-      "review": run_review();
+      "review": begin
+        run_review();
+        run_backlog();
+      end
+      "backlog": run_backlog();
       "cases": run_cases();
       "ordering": run_ordering();
       // the sign-off bench takes at most twelve runs, so the models run also holds the hazards tests
