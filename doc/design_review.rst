@@ -322,7 +322,7 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        park is sent by cycle t + 18 after the fill of cycle t that returns
        its slot, derived in Corbelo-WIB specification, section Late parks.
      - models run, hazards test "deferred late park sent within the limit
-       after the fill that returns its slot" (18 cycles in each of 36
+       after the fill that returns its slot" (at most 18 cycles over 36
        rounds). It does not yet reach the queue entries that the two
        mutants change, so neither is caught.
    * - BF-2

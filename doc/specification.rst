@@ -336,8 +336,8 @@ park that may wait for the slot of an earlier fill, which holds the later fill
 in the arrival queue until that slot returns, and for the empty cycles recorded
 before the queued fill, which the empty groups count off first. In the bench
 (models run, hazards test of the deferred late park, 36 rounds with the fill
-one to five cycles behind the waiting park) the park was sent 18 cycles after
-the fill in every round.
+one to five cycles behind the waiting park) the park was sent at most 18
+cycles after the fill.
 
 Releases. Each cycle the merge control decides at most two releases (``rel0``
 and ``rel1``), to different slots, from these candidates in this order of
