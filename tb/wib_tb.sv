@@ -17,6 +17,10 @@ module wib_tb;
   localparam int GUARD_CYCLES = 64;
 
   localparam int LATENCY_LIMIT = 9;
+
+  // a late park deferred for want of a slot is on the reinsertion ports by cycle t + this, after the fill of
+  // cycle t that returns a slot, when only fills and one park waiting for a slot were accepted before t
+  localparam int DEFERRED_PARK_LIMIT = 18;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -2640,6 +2644,42 @@ module wib_tb;
     expect_read(12'h100, 32'h0);
     end_test($sformatf("%0d groups", count));
 
+    // a full bank has no free entry in either allocator, so the entries of each released group all pass
+    // through the low allocator, and releasing every group once in turn sends each entry through it
+    begin_test("bank 0 kept full while each group is released and parked again");
+    steps(10);
+    fill_bank(0, 0, 1'b1, -1, -1, ops, victim);
+    count = ops.size();
+    more.delete();
+    if (count < 60 || victim == null) begin
+      fail($sformatf("bank 0 took only %0d one-micro-op groups before its ready fell", count));
+    end else begin
+      for (int i = 0; i < count; i++) begin
+        fill_now(int'(ops[i].miss0));
+        wait_emitted(ops[i:i]);
+        expect_tag(ops[i:i], int'(ops[i].miss0));
+        if (victim != null) begin
+          op = victim;
+          victim = null;
+        end else begin
+          op = park(0, int'(ops[i].miss0), int'(ops[i].miss0));
+        end
+        wait_accepted('{op}, 100);
+        more.push_back(op);
+      end
+      steps(5);
+      foreach (more[i]) begin
+        fill_now(int'(more[i].miss0));
+      end
+      wait_emitted(more, 400);
+      foreach (more[i]) begin
+        expect_tag(more[i:i], int'(more[i].miss0));
+      end
+    end
+    wait_idle();
+    expect_read(12'h100, 32'h0);
+    end_test($sformatf("%0d groups released in turn", count));
+
     begin_test("merges in bank 0 onto a group of the sixth slot segment");
     for (int variant = 0; variant < 16; variant++) begin
       wib_op first[$];
@@ -2672,6 +2712,29 @@ module wib_tb;
       end
     end
     end_test();
+  endtask
+
+  // every lane offers a park on two new misses each cycle, and their fills follow two a cycle. each such
+  // park takes a step of its own, so the fills queue behind the parks still in decision
+  task automatic run_backlog();
+    wib_op ops[$];
+    begin_test("backlog parks on two misses on every lane, then two fills every cycle");
+    wait_idle();
+    for (int round = 0; round < 8; round++) begin
+      for (int lane = 0; lane < BANKS; lane++) begin
+        ops.push_back(park(lane, (BANKS * round + lane) % 48, 48 + (BANKS * round + lane) % 48));
+      end
+    end
+    wait_accepted(ops, 400);
+    for (int miss = 0; miss < 48; miss++) begin
+      fill_two(miss, 48 + miss);
+    end
+    wait_emitted(ops, 600);
+    foreach (ops[i]) begin
+      expect_tag(ops[i:i], int'(ops[i].miss1));
+    end
+    end_test();
+    drain(400);
   endtask
 
   // ordering rules inside one cycle
@@ -3178,6 +3241,62 @@ module wib_tb;
       rounds++;
     end
     end_test($sformatf("%0d rounds, late park out at most %0d cycles after the queued fill", rounds, worst));
+
+    // every slot stays held, so each round's late park is deferred until a fill returns a slot. the park on
+    // miss 9 waits for the slot of its own fill, and the fill of miss 18 queues behind it after a gap of one
+    // to five cycles
+    begin_test("hazards deferred late park sent within the limit after the fill that returns its slot");
+    wait_idle();
+    ops.delete();
+    for (int miss = 0; miss < MISSES; miss++) begin
+      ops.push_back(park(miss % BANKS, miss, miss));
+    end
+    wait_accepted(ops, 600);
+    wait_idle();
+    join_op = ops[9];
+    own_op = ops[18];
+    worst = 0;
+    rounds = 0;
+    for (int round = 0; round < 36; round++) begin
+      late_op = park(0, MISSES, MISSES);
+      wait_accepted('{late_op});
+      steps(4);
+      behind_op = park(3, 9, 9);
+      wait_accepted('{behind_op});
+      fill_now(9);
+      new_op = park(1, 9, 9);
+      steps(2 + round % 3 + (round / 3) % 3);
+      cycle = edge_count + 1;
+      fill_now(18);
+      wait_emitted('{late_op, own_op, join_op, behind_op}, 200);
+      expect_tag('{late_op}, MISSES);
+      expect_tag('{own_op}, 18);
+      expect_tag('{join_op, behind_op}, 9);
+      if (total_errors() != test_errors_at_start) begin
+        break;
+      end
+      if (late_op.emit_cycle - cycle > DEFERRED_PARK_LIMIT) begin
+        fail($sformatf("round %0d: %s sent %0d cycles after the fill of miss 18, limit %0d", round,
+                       late_op.describe(), late_op.emit_cycle - cycle, DEFERRED_PARK_LIMIT));
+        break;
+      end
+      worst = (late_op.emit_cycle - cycle > worst) ? late_op.emit_cycle - cycle : worst;
+      wait_accepted('{new_op});
+      join_op = new_op;
+      own_op = park(2, 18, 18);
+      wait_accepted('{own_op});
+      wait_idle();
+      rounds++;
+    end
+    fill_two(9, 18);
+    for (int miss = 0; miss < MISSES; miss++) begin
+      if (miss != 9 && miss != 18) begin
+        fill_now(miss);
+      end
+    end
+    wait_emitted(ops, 400);
+    wait_emitted('{join_op, own_op}, 400);
+    end_test($sformatf("%0d rounds, late park out at most %0d cycles after the fill", rounds, worst));
     drain(400);
   endtask
 
@@ -3295,7 +3414,11 @@ module wib_tb;
       "reset_core": run_reset_core();
       "reset_axi": run_reset_axi();
       "registers": run_registers();
-      "review": run_review();
+      "review": begin
+        run_review();
+        run_backlog();
+      end
+      "backlog": run_backlog();
       "cases": run_cases();
       "ordering": run_ordering();
       // the sign-off bench takes at most twelve runs, so the models run also holds the hazards tests
