@@ -1,5 +1,5 @@
 .PHONY: floorplan-top pdn-top place-top picture-top check-floorplan-top check-floorplan-top-bad grid-study-top long-paths-top
-.PHONY: cts-top grt-top route-top eco-top finish-top gds-top
+.PHONY: cts-top grt-top route-top eco-top finish-top gds-top abstract-top
 
 TOP := wib_top
 TOP_BUILD ?= $(BUILD)/$(TOP)
@@ -9,6 +9,7 @@ TOP_BANK_BUILD ?= $(BUILD)/wib_bank
 TOP_BANK_LEF ?= $(TOP_BANK_BUILD)/wib_bank.lef
 TOP_BANK_SLOW_LIB ?= $(TOP_BANK_BUILD)/wib_bank_slow.lib
 TOP_BANK_FAST_LIB ?= $(TOP_BANK_BUILD)/wib_bank_fast.lib
+TOP_BANK_TYPICAL_LIB ?= $(TOP_BANK_BUILD)/wib_bank_typical.lib
 TOP_BANK_GDS ?= $(TOP_BANK_BUILD)/final.gds
 TOP_SCAN_INSERT ?= flow/scan_insert.tcl
 TOP_SCAN_STITCH ?= flow/scan_stitch.tcl
@@ -24,9 +25,9 @@ TOP_CPUS ?=
 TOP_PIN = $(if $(TOP_CPUS),taskset -c $(TOP_CPUS))
 
 TOP_ENV = KIT_DIR="$(KIT_DIR)" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
-  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TOP_BUILD="$(TOP_BUILD)" \
+  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" TOP_BUILD="$(TOP_BUILD)" \
   TOP_NETLIST="$(TOP_NETLIST)" TOP_SDC="$(TOP_SDC)" BANK_LEF="$(TOP_BANK_LEF)" \
-  BANK_SLOW_LIB="$(TOP_BANK_SLOW_LIB)" BANK_FAST_LIB="$(TOP_BANK_FAST_LIB)" \
+  BANK_SLOW_LIB="$(TOP_BANK_SLOW_LIB)" BANK_FAST_LIB="$(TOP_BANK_FAST_LIB)" BANK_TYPICAL_LIB="$(TOP_BANK_TYPICAL_LIB)" \
   SCAN_INSERT="$(TOP_SCAN_INSERT)" SCAN_STITCH="$(TOP_SCAN_STITCH)" REPORTS_DIR="$(TOP_BUILD)/reports" \
   CTS_ARGS="$(TOP_CTS_ARGS)"
 
@@ -128,6 +129,20 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/gds.sha256
 	  --out $@ > $(TOP_BUILD)/logs/gds.log 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/gds.log; exit 1; }; \
 	echo "$(TOP) gds $$(( $$(date +%s) - start )) s" | tee $(TOP_BUILD)/reports/gds_runtime.txt
+
+# abstract and timing views of the routed top, one corner a session as for the partition
+TOP_CORNERS := slow typical fast
+TOP_BANK_LIBS = $(foreach corner,$(TOP_CORNERS),$(TOP_BANK_BUILD)/wib_bank_$(corner).lib)
+
+abstract-top: $(TOP_BUILD)/$(TOP).lef $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/$(TOP)_$(corner).lib)
+
+$(TOP_BUILD)/abstract.sha256: $(TOP_BUILD)/final.odb FORCE
+	$(call content_stamp,$(TOP_BUILD)/final.odb $(TOP_BANK_LEF) $(TOP_BANK_LIBS) flow/top/abstract.tcl $(TOP_SDC) $(TOP_COMMON),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$(PNR_VERSION))
+
+$(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/abstract.sha256
+	$(call top_stage,abstract_$*,TOP_CORNER=$*,abstract)
+
+$(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/$(TOP)_slow.lib
 
 # layout picture for the README, drawn from the routed DEF at 1200 pixels and scaled down
 picture-top: $(TOP_PICTURE)
