@@ -71,6 +71,7 @@ endif
 # layout of each level
 -include flow/bank/bank.mk
 -include flow/top/top.mk
+include flow/views.mk
 include tools/equiv.mk
 
 # the project's own checks

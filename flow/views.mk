@@ -1,0 +1,59 @@
+.PHONY: views
+
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+# a file is copied only when its content changed, so that unchanged views keep their dates
+view_copy = mkdir -p $(dir $(2)) && { cmp -s $(1) $(2) || cp $(1) $(2); }
+
+# views of one revision: $(call revision_views,REVISION,BANK_BUILD,TOP_BUILD)
+# The views are taken from the routed builds as they stand: both final databases are given to make with -o,
+# so that no stage of the flow runs again here; only the abstracts are written when they are missing or
+# older than their database.
+define revision_views
+views: views-$(1)
+
+.PHONY: views-$(1)
+views-$(1):
+	@$$(MAKE) --no-print-directory abstract-bank BANK_BUILD=$(2) -o $(2)/final.odb
+	@$$(MAKE) --no-print-directory abstract-top TOP_BUILD=$(3) TOP_BANK_BUILD=$(2) -o $(3)/final.odb
+	@$$(call view_copy,$(2)/final.gds,$(VIEWS)/$(1)/wib_bank/wib_bank.gds)
+	@$$(call view_copy,$(2)/final.v,$(VIEWS)/$(1)/wib_bank/wib_bank.v)
+	@$$(call view_copy,$(2)/wib_bank.lef,$(VIEWS)/$(1)/wib_bank/wib_bank.lef)
+	@$$(foreach corner,$(VIEW_CORNERS),$$(call view_copy,$(2)/wib_bank_$$(corner).lib,$(VIEWS)/$(1)/wib_bank/wib_bank_$$(corner).lib) && \
+	  $$(call view_copy,$(2)/abstract_$$(corner).spef,$(VIEWS)/$(1)/wib_bank/wib_bank_$$(corner).spef) &&) true
+	@$$(foreach sdc,$$(wildcard constraints/wib_bank.*.sdc),$$(call view_copy,$$(sdc),$(VIEWS)/$(1)/wib_bank/constraints/$$(notdir $$(sdc))) &&) true
+	@$$(call view_copy,$(3)/final.gds,$(VIEWS)/$(1)/wib_top/wib_top.gds)
+	@$$(call view_copy,$(3)/final.v,$(VIEWS)/$(1)/wib_top/wib_top.v)
+	@$$(call view_copy,$(3)/wib_top.lef,$(VIEWS)/$(1)/wib_top/wib_top.lef)
+	@$$(foreach corner,$(VIEW_CORNERS),$$(call view_copy,$(3)/wib_top_$$(corner).lib,$(VIEWS)/$(1)/wib_top/wib_top_$$(corner).lib) && \
+	  $$(call view_copy,$(3)/abstract_$$(corner).spef,$(VIEWS)/$(1)/wib_top/wib_top_$$(corner).spef) &&) true
+	@$$(foreach sdc,$$(wildcard constraints/wib_top.*.sdc),$$(call view_copy,$$(sdc),$(VIEWS)/$(1)/wib_top/constraints/$$(notdir $$(sdc))) &&) true
+	@$$(PYTHON_EXE) scripts/check_views.py --level wib_bank --views $(VIEWS)/$(1)/wib_bank --def $(2)/final.def \
+	  --report $(2)/reports/eco_figures.txt --constraints $$(wildcard constraints/wib_bank.*.sdc) \
+	  --stamp $(2)/gds.sha256:$(2)/final.odb --stamp $(2)/abstract.sha256:$(2)/final.odb \
+	  --empty-cell $(SRAM_CELL) | tee $(VIEWS)/$(1)/wib_bank/check.txt; [ $$$${PIPESTATUS[0]} -eq 0 ]
+	@$$(PYTHON_EXE) scripts/check_views.py --level wib_top --views $(VIEWS)/$(1)/wib_top --def $(3)/final.def \
+	  --report $(3)/reports/eco_figures.txt --constraints $$(wildcard constraints/wib_top.*.sdc) \
+	  --stamp $(3)/gds.sha256:$(3)/final.odb,$(2)/final.gds \
+	  --stamp $(3)/abstract.sha256:$(3)/final.odb,$(2)/wib_bank.lef,$(2)/wib_bank_slow.lib,$(2)/wib_bank_typical.lib,$(2)/wib_bank_fast.lib \
+	  --partition wib_bank --empty-cell $(SRAM_CELL) | tee $(VIEWS)/$(1)/wib_top/check.txt; [ $$$${PIPESTATUS[0]} -eq 0 ]
+endef
+
+$(eval $(call revision_views,base,$(BUILD)/wib_bank,$(BUILD)/wib_top))
+
+# the view check must reject a LEF with a missing and a moved pin, a netlist with an extra port and timing
+# views whose fast corner has the slow clock-to-output
+VIEW_BAD_RULES := lef.pins netlist.ports liberty.corners
+
+.PHONY: check-views-bad
+check-views-bad:
+	@mkdir -p $(BUILD)
+	@if $(PYTHON_EXE) scripts/check_views.py --level wib_case --views tests/cases/views_bad \
+	    --def tests/cases/views_bad/wib_case.def --no-gds --no-spef > $(BUILD)/views_bad.txt 2>&1; then \
+	  echo "check_views.py passed tests/cases/views_bad"; exit 1; \
+	fi; \
+	for rule in $(VIEW_BAD_RULES); do \
+	  grep -q "^FAIL $$rule:" $(BUILD)/views_bad.txt || { cat $(BUILD)/views_bad.txt; echo "check_views.py missed rule $$rule"; exit 1; }; \
+	done; \
+	echo "check_views.py rejected tests/cases/views_bad at rules $(VIEW_BAD_RULES), as it should"
