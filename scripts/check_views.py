@@ -178,21 +178,21 @@ def read_spef_ports(path):
     return design, ports
 
 
-def read_report_latency(path, corner):
-    """Network latency, min and max, of the first clock in a stage's figures at one corner."""
+def read_report_latency(path, corner, clock="clk"):
+    """Network latency, min and max, of one clock in a stage's figures at one corner."""
     text = Path(path).read_text()
-    blocks = text.split("Clock ")
     corner_names = re.findall(r"^(\w+) setup wns_ps", text, re.M)
     if corner not in corner_names:
         raise ValueError(f"{path}: no figures at corner {corner}")
-    # report_clock_latency writes one block a corner in the order of the figures lines
-    latency_blocks = [block for block in blocks if "network latency" in block and "rise -> rise" in block]
-    if len(latency_blocks) < len(corner_names):
-        raise ValueError(f"{path}: {len(latency_blocks)} latency blocks for {len(corner_names)} corners")
-    block = latency_blocks[corner_names.index(corner)]
+    # the latency report gives one block a clock and corner, corners in the order of the figures lines
+    blocks = [block for block in re.split(r"^Clock ", text, flags=re.M)
+              if block.startswith(f"{clock}\n") and "network latency" in block]
+    if len(blocks) != len(corner_names):
+        raise ValueError(f"{path}: {len(blocks)} latency blocks of {clock} for {len(corner_names)} corners")
+    block = blocks[corner_names.index(corner)]
     match = re.search(r"^\s*(-?[\d.]+)\s+(-?[\d.]+)\s+latency$", block, re.M)
     if not match:
-        raise ValueError(f"{path}: no latency line at corner {corner}")
+        raise ValueError(f"{path}: no latency line of {clock} at corner {corner}")
     return float(match.group(1)), float(match.group(2))
 
 
@@ -226,10 +226,21 @@ def check_gds(checker, path, level, die, partition, empty_cells):
     if top is None:
         checker.result("gds", False, f"{path} has no cell {level}")
         return
-    box = top.dbbox()
-    outline = (round(box.left, 3), round(box.bottom, 3), round(box.right, 3), round(box.top, 3))
-    checker.result("gds.outline", outline == (0.0, 0.0, die[2], die[3]),
-                   f"cell {level} spans {outline}, die {die}")
+    # per-layer boxes of the hierarchy, as merging every shape of a top takes a quarter of an hour
+    beyond = []
+    for layer in layout.layer_indexes():
+        box = top.bbox(layer)
+        if box.empty():
+            continue
+        box = box.to_dtype(layout.dbu)
+        slack = layout.dbu / 2
+        if (box.left < die[0] - slack or box.bottom < die[1] - slack or box.right > die[2] + slack
+                or box.top > die[3] + slack):
+            beyond.append(f"{layout.get_info(layer)} from ({box.left:.3f}, {box.bottom:.3f}) "
+                          f"to ({box.right:.3f}, {box.top:.3f})")
+    checker.result("gds.outline", not beyond,
+                   f"no layer of {level} reaches outside the die {die}" if not beyond else
+                   f"layers reaching outside the die {die}: " + "; ".join(beyond))
     if partition:
         cell = layout.cell(partition)
         count = 0 if cell is None else sum(1 for _ in top.each_inst() if _.cell_index == cell.cell_index())
