@@ -137,12 +137,18 @@ def read_liberty(path, cell):
             if match:
                 pins.add(match.group(1))
                 continue
+            if stripped.startswith("timing()"):
+                timing_type = "combinational"
+                continue
             match = re.match(r"timing_type\s*:\s*(\w+)", stripped)
             if match:
                 timing_type = match.group(1)
                 continue
-            if re.match(r"cell_(rise|fall)\s*\(", stripped):
-                values_wanted = timing_type in ("rising_edge", "max_clock_tree_path")
+            match = re.match(r"cell_(rise|fall)\s*\(", stripped)
+            if match:
+                # the registers take the rising edge, so only its insertion counts
+                values_wanted = timing_type == "rising_edge" or (
+                    timing_type == "max_clock_tree_path" and match.group(1) == "rise")
                 continue
             if values_wanted and stripped.startswith("values"):
                 numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", stripped)]

@@ -1,0 +1,534 @@
+Corbelo-WIB integration
+=======================
+
+``wib_top`` is delivered to the chip as a hard block of 245.484 x 490.590 um in
+ASAP7, with eight ``wib_bank`` partitions inside it. The load-store unit lies
+to its north, the issue queue's park lanes and the ROB's flush arrive on the
+west edge, the L2 miss handler's fills on the south edge, and the reinsertion
+ports leave on the east edge. This document gives what the chip needs to place,
+connect, power, time and test the block. Behaviour at the ports is specified in
+Corbelo-WIB interface, and the design in Corbelo-WIB specification.
+
+Unless a figure names another run, the layout figures come from the flow build
+of commit 85b61cf (``make gds-top``, routed top at the 1:2 outline) and the
+bank build that it used, whose flow inputs are those of 85b61cf. Sign-off
+figures come from run 012, whose whole sign-off runs were made on the earlier
+outline of 313.254 x 384.480 um (bank at ac384e2, top at cbb24bf).
+
+
+Outline and placement
+---------------------
+
+The block is placed in orientation N. Its standard-cell rows start on the
+outline, so the core is the whole die. The partitions stand in one column, bank
+0 at the south, on a 47.52 um pitch from y = 110.16 um, with channels of
+5.13 um. The merge control fills the south-west corner below the column, the
+lane registers line the west edge, and the staging buffers and the arbiter lie
+in the east spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - Die
+     - 245.484 x 490.590 um, aspect 1:2.00, 120,432 um²
+   * - Partition
+     - 166.806 x 42.390 um, eight instances ``u_bank0`` to ``u_bank7``
+   * - West spine, east spine, north strip
+     - 43.200 um, 35.478 um, 5.400 um
+   * - Top cells after the ECO stage
+     - 107,757, of which 25,699 buffers, 15,272 um² of cells
+   * - Utilization
+     - 24.4% of the core outside the partitions, 59.9% with them
+
+
+Pins
+----
+
+Signal pins are 0.240 x 0.024 um shapes on the outline, on M4 on the west and
+east edges and on M5 on the north and south edges, on a pitch of 0.096 um. The
+positions below are pin centres, in um from the die's south-west corner. Bits of
+a bus are in ascending order, bit 0 first.
+
+.. list-table:: Pins of the base revision
+   :header-rows: 1
+   :widths: 10 34 10 14 32
+
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+     - Range
+   * - West
+     - ``park0_*``
+     - M4
+     - 137
+     - y 111.180 to 124.236
+   * - West
+     - ``park1_*``
+     - M4
+     - 137
+     - y 158.700 to 171.756
+   * - West
+     - ``park2_*``
+     - M4
+     - 137
+     - y 206.220 to 219.276
+   * - West
+     - ``clk``, ``rst_n``, ``flush_valid``, ``flush_rob``
+     - M4
+     - 12
+     - y 245.340 to 246.396
+   * - West
+     - ``park3_*``
+     - M4
+     - 137
+     - y 253.740 to 266.796
+   * - West
+     - ``park4_*``
+     - M4
+     - 137
+     - y 301.260 to 314.316
+   * - West
+     - ``park5_*``
+     - M4
+     - 137
+     - y 348.780 to 361.836
+   * - West
+     - ``park6_*``
+     - M4
+     - 137
+     - y 396.300 to 409.356
+   * - West
+     - ``park7_*``
+     - M4
+     - 137
+     - y 437.052 to 450.108
+   * - East
+     - ``rein0_*`` to ``rein3_*``
+     - M4
+     - 520
+     - y 220.380 to 270.204
+   * - South
+     - ``fill0_*``, ``fill1_*``
+     - M5
+     - 16
+     - x 1.020 to 2.460
+   * - North
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - M5
+     - 75
+     - x 1.020 to 8.124
+   * - North
+     - ``axi_clk``, ``axi_rst_n``, ``s_axi_*``
+     - M5
+     - 108
+     - x 16.428 to 26.700
+
+A park lane's pins run in the order ``valid``, ``ready``, ``miss0``,
+``miss1``, ``rob``, ``payload``, and each reinsertion port's in the order
+``valid``, ``data``, ``credit``. Every lane starts 1.02 um above its
+partition's south edge, except lane 7, which starts lower so that it ends
+below the pin line. No west, east or south pin lies above the pin line at
+450.146 um, which is the second revision's die height of 451.170 um less a pin
+width and a clearance of 1 um. The exact shapes are those of the abstract view
+(``wib_top.lef``).
+
+**Second revision.** The second revision's pin table follows from the pin
+comparison against the base once its top is built. By its targets its west,
+east and south pins are those of the table above, and its north pins keep
+their x positions and order on the lowered north edge.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Clock
+     - Relation
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - Core clock, locked to a quarter of the DDR5-4800 transfer rate
+     - 833 ps (1.2 GHz)
+     - 10 ns, from the tester
+   * - ``axi_clk``
+     - ``clk`` divided by 2, rising edges aligned with ``clk``
+     - 1,666 ps
+     - 10 ns, from the tester, edges aligned with ``clk``
+
+``axi_clk`` is divided outside the block, and the paths between the two clocks
+inside it are timed as synchronous one-period paths without a synchronizer. The
+chip must therefore deliver both clocks to the pins with their rising edges
+aligned. Skew between the two pins comes off the crossing paths' margin, on top
+of the 25 ps setup and 8 ps hold uncertainty that the constraints already hold.
+The timing views give the block's insertion delay from each clock pin, which
+the chip's tree must balance against its own registers that talk to the block.
+
+.. list-table:: Clock insertion delay in the top's timing views, at the least input slew, in ps
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock pin
+     - slow
+     - typical
+     - fast
+   * - ``clk``
+     - 403 to 475
+     - 309 to 361
+     - 255 to 296
+   * - ``axi_clk``
+     - 229 to 238
+     - 173 to 180
+     - 141 to 147
+
+
+Resets
+------
+
+Both resets are asynchronous and active low at the pins, and each must stay low
+for at least two cycles of its clock. Each is synchronized inside the block, so
+the chip needs no synchronizer of its own. From the pin the reset is bounded to
+one period of its clock (``rst_n`` 833 ps, ``axi_rst_n`` 1,666 ps in ``func``),
+and its release is not timed for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - During the reset
+     - After the reset
+   * - ``rst_n``
+     - Every ``park<L>_ready`` falls in the cycle in which the pin falls.
+       Fills, flushes and credit pulses are ignored, ``rein<P>_valid`` is low
+       from cycle t + 2 when the pin falls in cycle t, and the parked micro-ops
+       are dropped. The AXI
+       interface keeps working, and counters read 0.
+     - The core takes inputs from cycle r + 3 (r + 4 close to an edge) when the
+       pin rises in cycle r. Parks are accepted from cycle r + 6 at the earliest
+       and cycle r + 16 at the latest with the enable bit set. Every reinsertion
+       port holds 8 credits.
+   * - ``axi_rst_n``
+     - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall with the
+       pin in cycle u, responses stop from cycle u + 2, and a transfer in
+       progress is dropped. CTRL returns to 0x1 by cycle u + 2, so parks are
+       enabled. Core traffic continues.
+     - The ready outputs rise between ``axi_clk`` cycles v + 2 and v + 6 when
+       the pin rises in cycle v.
+
+The cycle-by-cycle rules are those of Corbelo-WIB interface, section Resets.
+
+
+Modes and scan
+--------------
+
+The block has two modes, selected by ``scan_en``: ``func`` with ``scan_en`` at
+0, and ``shift`` with ``scan_en`` at 1 and both clocks at 100 MHz from the
+tester. Scan is full, except 35 flops at the top with an asynchronous clear
+(section Modes and scan of the specification). Chain k runs from
+``scan_in[k]`` to ``scan_out[k]``.
+
+.. list-table:: Scan chains of the build of 85b61cf
+   :header-rows: 1
+   :widths: 24 16 20 40
+
+   * - Chains
+     - Clock
+     - Length
+     - Content
+   * - 0 to 31
+     - ``clk``
+     - 1,558 or 1,559
+     - Four chains in each partition, bank b on chains 4b to 4b + 3
+   * - 32 to 35
+     - ``clk``
+     - 3,945 or 3,946
+     - The top's core registers
+   * - 36
+     - ``axi_clk``
+     - 102
+     - The register block
+
+The top's core chains set the shift time, 3,946 cycles a load, or 39.5 us at
+100 MHz. No chain mixes clocks.
+
+
+Port budgets
+------------
+
+Each budget is the delay that the chip may spend outside the block, counted
+from the mean clock arrival at the block's registers. The least delay of every
+port is 0 ps. The pins take a driver of the strength of ``BUFx4_ASAP7_75t_R``
+and a load of 5 fF in the block's own constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 16 16 16
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+     - Edge
+   * - ``park<L>_*``, ``flush_*``
+     - ``clk``
+     - 330 ps
+     - 330 ps
+     - West
+   * - ``rein<P>_*``
+     - ``clk``
+     - 330 ps
+     - 330 ps
+     - East
+   * - ``fill<K>_*``
+     - ``clk``
+     - 420 ps
+     - none
+     - South
+   * - ``s_axi_*``
+     - ``axi_clk``
+     - 800 ps
+     - 800 ps
+     - North
+   * - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - ``clk``
+     - 83 ps, 4.0 ns in ``shift``
+     - 83 ps, 4.0 ns in ``shift``
+     - North
+   * - ``scan_in[36]``, ``scan_out[36]``
+     - ``axi_clk``
+     - 83 ps, 4.0 ns in ``shift``
+     - 83 ps, 4.0 ns in ``shift``
+     - North
+
+The other budgets are the same in both modes. The constraints by mode are
+``wib_top.func.sdc`` and ``wib_top.shift.sdc``,
+and the partition's are ``wib_bank.func.sdc`` and ``wib_bank.shift.sdc``.
+
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Layers
+     - Top
+     - Partition
+   * - M1, M2
+     - Cell rails, part of the power pins
+     - Cell rails
+   * - M2 to M6
+     - Signals, with the side pins on M4 and the north and south pins on M5
+     - Signals, with the side pins on M4 and the north pins on M5
+   * - M6
+     - Straps to the partitions
+     - Straps, which are the partition's power pins
+   * - M7
+     - Signals, the long buses over the partitions, and straps
+     - Not used, left to the top
+   * - M8, M9
+     - Power mesh alone
+     - Not used
+
+The abstract view blocks M1 to M9 over the whole outline, so no layer is left
+free for the chip's wires over the block. Wires to the pins must come from
+outside the outline on the pin's layer.
+
+
+Power
+-----
+
+The power pins are VDD and VSS. The chip connects to them through bumps on the
+M9 straps. Each rail has 44 M9 straps of 1.778 um running the full height, a
+VDD and VSS pair every 50/9 um, and the straps' ends on M8 and M6 and the cell
+rails on M1 and M2 also reach the outline. The bumps of each rail stand on a
+staggered 50 um grid, VDD's first column at x = 25 um and VSS half a pitch
+from it, with 16 um pads. Three straps of each rail run under every pad. The
+sign-off IR-drop check of the 1:2 outline takes its sources from the M9 straps
+under the pads, 450 points for VDD and 324 for VSS (commit 7eb0379).
+
+The static IR-drop limit of 3% a rail is shared out as 1.0% in a partition and
+2.0% at the top, 7 mV and 14 mV at the typical 0.7 V. The chip's own grid and
+bumps come on top of the 3%.
+
+.. list-table:: IR drop and power
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Figure
+     - Source
+   * - Partition drop
+     - 0.69%
+     - run 012, bank at ac384e2
+   * - Top drop at the partitions' middle
+     - 1.67% of VDD, 1.35% of VSS
+     - run 012, top at cbb24bf, 313.254 x 384.480 um outline
+   * - Top drop at the top's own cells
+     - 0.68% of VDD and of VSS
+     - run 012
+   * - Total power
+     - 222 mW, of which 23.4 mW a partition
+     - run 012
+   * - SRAMs
+     - 2 mW each, 16 in all
+     - the specification's count
+
+The 1:2 outline has no IR-drop figure from a sign-off run yet (section Known
+limits).
+
+
+Halo and blockages
+------------------
+
+The block needs no halo inside its outline, and it carries its own blockages
+and halos round the partitions (0.5 um). Around it, the chip must keep the
+following:
+
+- Pins must be reached from outside on M4 (west and east) and M5 (north and
+  south), so the strip in front of each pin range must stay open on that layer
+  for the chip's wires.
+- The rows end on the outline, and the layout reaches beyond the south and
+  north edges: wires and vias on M1 to M5 by 9 to 23 nm (M5 the most), the M9
+  straps by 9 nm, the kit cells' own layers by up to 22 nm (gate cut), and a
+  substrate pin label of the kit's cells by 46 nm. A neighbour abutting those
+  edges must allow for these shapes, or keep its own shapes at the rule
+  spacing from them. The abstract view covers them
+  with its obstructions, which run from y = -0.023 to 490.613 um.
+- Nothing of the chip may be placed or routed over the block.
+
+
+Differences between the revisions
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base revision
+     - Second revision
+   * - Die height
+     - 490.590 um
+     - 92% of the base height on the row grid, 451.170 um. The north strip of
+       8% goes to the load-store unit.
+   * - Die width
+     - 245.484 um
+     - The same
+   * - West, east and south pins
+     - As in section Pins
+     - Exactly the same positions. None lies above the pin line at 450.146 um.
+   * - North pins
+     - On the north edge at y = 490.590 um
+     - On the lowered north edge, with the same x positions and order
+   * - Partitions
+     - 166.806 x 42.390 um
+     - Identical to each other, reshaped to fit the lower column, from the
+       same RTL
+   * - RTL, latency, targets
+     - As specified
+     - Unchanged
+
+The second revision is delivered with its own views and a pin comparison
+against the base, which must show the west, east and south pins unmoved.
+
+
+Hand-off views
+--------------
+
+``make views`` writes the views of each revision under
+``build/views/REVISION/LEVEL/`` from the routed builds as they stand, without
+running a stage of the flow again. It writes only the abstracts that are
+missing or older than their database, each corner in a session of its own,
+so that no corner's view takes another corner's delays. It then checks every
+view. The base revision is built from ``build/wib_bank`` and ``build/wib_top``.
+
+.. list-table:: Views of the base revision, checked on the build of 85b61cf
+   :header-rows: 1
+   :widths: 18 34 36 12
+
+   * - View
+     - How it is made
+     - Check
+     - Result
+   * - GDS, top
+     - The top's routed layout merged with the partition's GDS
+     - Eight instances of ``wib_bank`` with their layout, written from the
+       present databases (content stamps), no layer beyond the outline
+     - fails (outline)
+   * - GDS, partition
+     - The partition's routed layout with the kit's cells
+     - No layer beyond the outline, written from the present database
+     - passes
+   * - Netlist
+     - Routed netlist of the final database of each level
+     - Module ports equal the DEF's signal pins (1,827 top, 338 partition)
+     - passes
+   * - Constraints
+     - ``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
+     - Equal to the checkout's files
+     - passes
+   * - LEF
+     - Abstract of the final database, pins and obstructions
+     - Size equals the DEF's die, every pin equals the DEF's pin in layer,
+       shape and direction (1,829 top, 340 partition)
+     - passes
+   * - Liberty, per corner
+     - Timing model of the routed level on its extracted wires and built tree,
+       from the constraints without the driving cell, one session a corner
+     - Pins equal the DEF's, clock-to-output slow > typical > fast (top
+       1,204.7, 869.3 and 698.9 ps, partition 608.4, 408.4 and 298.8 ps), and
+       the slow view's ``clk`` insertion lies within the stage figures'
+       latency (top 474.6 ps in 402.3 to 519.4 ps, partition 176.2 ps in
+       159.6 to 214.8 ps)
+     - passes
+   * - SPEF, per corner
+     - Extraction of the final database in each corner's session
+     - Design name and ports equal the DEF's signal pins
+     - passes
+
+The SRAM (``fakeregfile_128x64``) has no layout in the kit, so its cell in
+both GDS files is empty, and the merged GDS holds no SRAM layout. The kit has
+one set of extraction rules, so the three SPEF files are the same wires
+extracted three times, not corner models of the wires. ``make check-views-bad``
+shows the check rejecting a LEF with a missing and a moved pin, a netlist with
+an extra port and timing views whose fast corner has the slow clock-to-output
+(``tests/cases/views_bad``).
+
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Limit
+     - Figure
+   * - Sign-off at the 1:2 outline
+     - None yet. Run 012 signed off both levels on the 313.254 x 384.480 um
+       outline. The flow build of 85b61cf has +8.1 ps of setup slack at SS and
+       +6.9 ps of hold slack at FF after its ECO stage, with no router marker.
+   * - IR drop at the 1:2 outline
+     - No sign-off figure. Run 012 read 1.67% of VDD against 2% on the earlier
+       outline.
+   * - Layout beyond the outline
+     - Up to 23 nm at the south and north edges (section Halo and blockages)
+   * - SRAM timing
+     - Typical view only, used at every corner under a derate, so figures
+       through the SRAMs are estimates
+   * - SRAM layout
+     - None in the kit, so the GDS is not complete for manufacture
+   * - Size at the top
+     - 80,480 logic cells against the limit of 81,000 (run 012)
+   * - Mutants
+     - Two survivors at the top, in the group queue's gap bookkeeping (run
+       012)
