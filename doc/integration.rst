@@ -167,7 +167,9 @@ inside it are timed as synchronous one-period paths without a synchronizer. The
 chip must therefore deliver both clocks to the pins with their rising edges
 aligned. Skew between the two pins comes off the crossing paths' margin, on top
 of the 25 ps setup and 8 ps hold uncertainty that the constraints already hold.
-The timing views give the block's insertion delay from each clock pin, which
+In the timing views the AXI4-Lite ports are timed against the ``axi_clk``
+pin, which the chip's constraints must define as ``clk`` divided by 2. The
+timing views give the block's insertion delay from each clock pin, which
 the chip's tree must balance against its own registers that talk to the block.
 
 .. list-table:: Clock insertion delay in the top's timing views, at the least input slew, in ps
@@ -500,8 +502,10 @@ both GDS files is empty, and the merged GDS holds no SRAM layout. The kit has
 one set of extraction rules, so the three SPEF files are the same wires
 extracted three times, not corner models of the wires. ``make check-views-bad``
 shows the check rejecting a LEF with a missing and a moved pin, a netlist with
-an extra port and timing views whose fast corner has the slow clock-to-output
-(``tests/cases/views_bad``).
+an extra port, timing views whose fast corner has the slow clock-to-output,
+parasitics without a port, changed constraints and a stamp made from other
+contents (``tests/cases/views_bad``). The GDS rules have no bad case there, and
+the outline rule was seen to fail on the top itself.
 
 
 Known limits

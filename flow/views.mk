@@ -42,18 +42,21 @@ endef
 
 $(eval $(call revision_views,base,$(BUILD)/wib_bank,$(BUILD)/wib_top))
 
-# the view check must reject a LEF with a missing and a moved pin, a netlist with an extra port and timing
-# views whose fast corner has the slow clock-to-output
-VIEW_BAD_RULES := lef.pins netlist.ports liberty.corners
+# the view check must reject a LEF with a missing and a moved pin, a netlist with an extra port, timing views
+# whose fast corner has the slow clock-to-output, parasitics without a port, constraints that differ from
+# the checkout's and a stamp made from other contents
+VIEW_BAD_CASE := tests/cases/views_bad
+VIEW_BAD_RULES := lef.pins netlist.ports liberty.corners spef.slow sdc 'stamp final.sha256'
 
 .PHONY: check-views-bad
 check-views-bad:
 	@mkdir -p $(BUILD)
-	@if $(PYTHON_EXE) scripts/check_views.py --level wib_case --views tests/cases/views_bad \
-	    --def tests/cases/views_bad/wib_case.def --no-gds --no-spef > $(BUILD)/views_bad.txt 2>&1; then \
-	  echo "check_views.py passed tests/cases/views_bad"; exit 1; \
+	@if $(PYTHON_EXE) scripts/check_views.py --level wib_case --views $(VIEW_BAD_CASE) \
+	    --def $(VIEW_BAD_CASE)/wib_case.def --constraints $(VIEW_BAD_CASE)/wib_case.func.sdc \
+	    --stamp $(VIEW_BAD_CASE)/final.sha256:$(VIEW_BAD_CASE)/wib_case.def --no-gds > $(BUILD)/views_bad.txt 2>&1; then \
+	  echo "check_views.py passed $(VIEW_BAD_CASE)"; exit 1; \
 	fi; \
 	for rule in $(VIEW_BAD_RULES); do \
 	  grep -q "^FAIL $$rule:" $(BUILD)/views_bad.txt || { cat $(BUILD)/views_bad.txt; echo "check_views.py missed rule $$rule"; exit 1; }; \
 	done; \
-	echo "check_views.py rejected tests/cases/views_bad at rules $(VIEW_BAD_RULES), as it should"
+	echo "check_views.py rejected $(VIEW_BAD_CASE) at rules $(VIEW_BAD_RULES), as it should"

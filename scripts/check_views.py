@@ -341,15 +341,19 @@ def main():
                 checker.missing(f"spef.{corner}", spef)
                 continue
             design, ports = read_spef_ports(spef)
-            checker.result(f"spef.{corner}", design == level and ports == signal_names,
-                           f"design {design}, {len(ports)} ports, the DEF's signal pins")
+            passed = design == level and ports == signal_names
+            checker.result(f"spef.{corner}", passed,
+                           f"design {design}, {len(ports)} ports, the DEF's signal pins" if passed else
+                           f"design {design}, only in the SPEF {sorted(ports - signal_names)[:5]}, only in the "
+                           f"DEF {sorted(signal_names - ports)[:5]}")
 
     for source in args.constraints:
         copy = views / "constraints" / Path(source).name
         if not copy.is_file():
             checker.missing("sdc", copy)
             continue
-        checker.result("sdc", copy.read_bytes() == Path(source).read_bytes(), f"{copy} equals {source}")
+        same = copy.read_bytes() == Path(source).read_bytes()
+        checker.result("sdc", same, f"{copy} {'equals' if same else 'differs from'} {source}")
 
     for entry in args.stamp:
         stamp, files = entry.split(":", 1)
