@@ -91,7 +91,7 @@ the table of runs are in `runs/`.
 | `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and finishing scripts by level |
 | `checks/`, `scripts/` | the project's own checks and CI |
 | `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists open items when there are any (none now) |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `tools/` | what names the synthesis, layout, simulation and equivalence tools, with their versions |
 
 ## Building
@@ -105,6 +105,10 @@ early constraint checks, equivalence of the last netlists to the RTL, the floorp
 quick own checks. `make model` runs the protocol models (it needs Debian's `rumur`). The tools are
 listed in `tools/README.rst`. The sign-off command `signoff` is needed as well; it is the project's
 sign-off and is not part of this repository. Only its verdict SIGNOFF PASS counts as signed off.
+
+`make views` writes the hand-off views of each level (GDS, routed netlist, constraints by mode, LEF,
+and Liberty and SPEF at each corner) under `build/views/REVISION/` from the routed builds, and checks
+them; `doc/integration.rst` lists them with their checks.
 
 `make signoff` builds both levels to GDS and runs the sign-off command on the bank and then on the
 top, followed by the own scripts. The top's run needs the bank's finished run of the same RTL and
