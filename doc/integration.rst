@@ -19,12 +19,12 @@ outline of 313.254 x 384.480 um (bank at ac384e2, top at cbb24bf).
 Outline and placement
 ---------------------
 
-The block is placed in orientation N. Its standard-cell rows start on the
-outline, so the core is the whole die. The partitions stand in one column, bank
-0 at the south, on a 47.52 um pitch from y = 110.16 um, with channels of
-5.13 um. The merge control fills the south-west corner below the column, the
-lane registers line the west edge, and the staging buffers and the arbiter lie
-in the east spine.
+The edges named here are those of orientation N, which the pin assignment
+assumes. The standard-cell rows start on the outline, so the core is the whole
+die. The partitions stand in one column, bank 0 at the south, on a 47.52 um
+pitch from y = 110.16 um, with channels of 5.13 um. The merge control fills the
+south-west corner below the column, the lane registers line the west edge, and
+the staging buffers and the arbiter lie in the east spine.
 
 .. list-table::
    :header-rows: 1
@@ -47,10 +47,10 @@ in the east spine.
 Pins
 ----
 
-Signal pins are 0.240 x 0.024 um shapes on the outline, on M4 on the west and
-east edges and on M5 on the north and south edges, on a pitch of 0.096 um. The
-positions below are pin centres, in um from the die's south-west corner. Bits of
-a bus are in ascending order, bit 0 first.
+Signal pins are 0.024 um wide and reach 0.096 um into the block from the
+outline, on M4 on the west and east edges and on M5 on the north and south
+edges, on a pitch of 0.096 um. The positions below are pin centres, in um from
+the die's south-west corner. Bits of a bus are in ascending order, bit 0 first.
 
 .. list-table:: Pins of the base revision
    :header-rows: 1

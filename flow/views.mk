@@ -8,8 +8,8 @@ view_copy = mkdir -p $(dir $(2)) && { cmp -s $(1) $(2) || cp $(1) $(2); }
 
 # views of one revision: $(call revision_views,REVISION,BANK_BUILD,TOP_BUILD)
 # The views are taken from the routed builds as they stand: both final databases are given to make with -o,
-# so that no stage of the flow runs again here; only the abstracts are written when they are missing or
-# older than their database.
+# so that no stage of the flow runs again here; only the abstracts are written, when they are missing or
+# their database, scripts or constraints changed.
 define revision_views
 views: views-$(1)
 
