@@ -485,7 +485,8 @@ view. The base revision is built from ``build/wib_bank`` and ``build/wib_top``.
      - passes
    * - Liberty, per corner
      - Timing model of the routed level on its extracted wires and built tree,
-       from the constraints without the driving cell, one session a corner
+       from the ``func`` constraints without the driving cell, one session a
+       corner. No ``shift`` view is written.
      - Pins equal the DEF's, clock-to-output slow > typical > fast (top
        1,204.7, 869.3 and 698.9 ps, partition 608.4, 408.4 and 298.8 ps), and
        the slow view's ``clk`` insertion lies within the stage figures'
