@@ -71,11 +71,13 @@ def tcl_list(text):
     return [word for words in tcl_words(text.replace("\n", " ")) for word in words]
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Settings of each file in turn, a later file's over an earlier one's."""
     settings = {}
-    for words in tcl_words(Path(path).read_text()):
-        if len(words) == 3 and words[0] == "set" and not words[2].startswith("$"):
-            settings[words[1]] = words[2]
+    for path in paths:
+        for words in tcl_words(Path(path).read_text()):
+            if len(words) == 3 and words[0] == "set" and not words[2].startswith("$"):
+                settings[words[1]] = words[2]
     return settings
 
 
@@ -276,6 +278,10 @@ def check_utilization(report, design, macros, settings):
     utilization = cells / (core_area - block_area)
     report.result("utilization", abs(utilization - target) <= 0.01,
                   f"{100 * utilization:.2f}% of the core outside the macros at the floorplan, target {100 * target:.0f}% within a point")
+    if "utilization_limit" in settings:
+        limit = setting(settings, "utilization_limit", float)
+        report.result("utilization limit", utilization <= limit,
+                      f"{100 * utilization:.2f}% of the core outside the macros at the floorplan, at most {100 * limit:.0f}%")
 
 
 def check_keepouts(report, design, macros, settings):
@@ -694,7 +700,7 @@ def check_top(report, design, scan_design, macros, settings):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, a later one over an earlier one")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--scan-def", help="DEF of the scan netlist at the floorplan, for the utilization")

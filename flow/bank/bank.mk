@@ -9,6 +9,8 @@ BANK_CORNERS := slow typical fast
 BANK_ABSTRACT_FROM ?= final
 SCAN_INSERT ?= flow/scan_insert.tcl
 SCAN_STITCH ?= flow/scan_stitch.tcl
+BANK_REVISION ?=
+BANK_SETTINGS ?= flow/bank/settings.tcl $(BANK_REVISION)
 BANK_VIEWS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(SRAM_LIB)
 BANK_COMMON := flow/bank/settings.tcl tools/tools.mk flow/platform.mk
 
@@ -20,7 +22,7 @@ BANK_ENV = KIT_DIR="$(KIT_DIR)" SRAM_CELL="$(SRAM_CELL)" TECH_LEF="$(TECH_LEF)" 
   SRAM_LEF="$(SRAM_LEF)" SRAM_LIB="$(SRAM_LIB)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   TYPICAL_LIBS="$(TYPICAL_LIBS)" BANK_BUILD="$(BANK_BUILD)" BANK_NETLIST="$(BANK_NETLIST)" \
   BANK_SDC="$(BANK_SDC)" SCAN_INSERT="$(SCAN_INSERT)" SCAN_STITCH="$(SCAN_STITCH)" \
-  CTS_ARGS="$(BANK_CTS_ARGS)" REPORTS_DIR="$(BANK_BUILD)/reports"
+  CTS_ARGS="$(BANK_CTS_ARGS)" REPORTS_DIR="$(BANK_BUILD)/reports" BANK_REVISION="$(BANK_REVISION)"
 
 # each stage starts from the database of the one before
 define bank_stage
@@ -34,7 +36,7 @@ endef
 floorplan-bank: $(BANK_BUILD)/floorplan.odb
 
 $(BANK_BUILD)/floorplan.sha256: $(BANK_NETLIST) FORCE
-	$(call content_stamp,$(BANK_NETLIST) flow/bank/floorplan.tcl $(BANK_COMMON) $(BANK_VIEWS),$(SLOW_LIBS),$(PNR_VERSION))
+	$(call content_stamp,$(BANK_NETLIST) flow/bank/floorplan.tcl $(BANK_COMMON) $(BANK_VIEWS)$(if $(BANK_REVISION), $(BANK_REVISION)),$(SLOW_LIBS),$(PNR_VERSION))
 
 $(BANK_BUILD)/floorplan.odb: $(BANK_BUILD)/floorplan.sha256
 	$(call bank_stage,floorplan,,floorplan)
@@ -156,7 +158,7 @@ $(BANK_BUILD)/$(BANK)_%.lib: $(BANK_BUILD)/abstract.sha256
 $(BANK_BUILD)/$(BANK).lef: $(BANK_BUILD)/$(BANK)_slow.lib
 
 # floorplan and scan targets of the placed bank
-BANK_CHECK = python3 scripts/check_floorplan.py --level bank --settings flow/bank/settings.tcl \
+BANK_CHECK = python3 scripts/check_floorplan.py --level bank --settings $(BANK_SETTINGS) \
   --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 
 check-floorplan-bank: $(BANK_BUILD)/place.odb
@@ -170,3 +172,12 @@ check-floorplan-bad:
 	else \
 	  echo "check_floorplan.py rejected the bad floorplan, as it should"; \
 	fi
+
+# second revision: the same netlist in a partition reshaped for the shorter column, in a build folder of
+# its own; each target runs the first revision's with the revision's settings
+BANK_REV2_STEPS := floorplan pdn place cts grt route eco finish gds abstract views picture check-floorplan
+BANK_REV2_VARS := BANK_BUILD=$(BUILD)/$(BANK)_rev2 BANK_NETLIST=$(BUILD)/$(BANK)/synth.v BANK_REVISION=flow/bank/rev2.tcl
+.PHONY: $(addsuffix -bank-rev2,$(BANK_REV2_STEPS))
+
+$(addsuffix -bank-rev2,$(BANK_REV2_STEPS)):
+	$(MAKE) --no-print-directory $(@:-rev2=) $(BANK_REV2_VARS)

@@ -1,4 +1,12 @@
 source flow/bank/settings.tcl
+
+# a revision's own settings, read over the first revision's
+set first_utilization $target_utilization
+set keep_first_width 0
+if {[info exists ::env(BANK_REVISION)] && $::env(BANK_REVISION) ne ""} {
+  source $::env(BANK_REVISION)
+}
+
 read_views slow
 read_verilog $::env(BANK_NETLIST)
 link_design wib_bank
@@ -43,15 +51,28 @@ proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
 
-# core, register files and taps for a given area of cells and taps
-proc lay_out_core {area} {
-  global target_utilization aspect_ratio sram_area row_height site_width core_margin
+proc snap_up {value grid} {
+  return [expr {int(ceil($value / $grid - 1e-6)) * $grid}]
+}
+
+# core, register files and taps for a given area of cells and taps; with a width given, the core keeps
+# it and takes the least height on the row grid that holds the register files with their halos and stays
+# within the utilization target
+proc lay_out_core {area {kept_width {}}} {
+  global target_utilization first_utilization aspect_ratio sram_area row_height site_width core_margin
   global srams sram_width sram_height sram_gap sram_centre sram_halo_x sram_halo_y sram_east_shift
   global tap_cell tap_distance kit_dir block dbu
 
-  set core_area [expr {$area / $target_utilization + $sram_area}]
-  set height [expr {[snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]}]
-  set width [expr {[snap [expr {$core_area / $height}] $site_width]}]
+  if {$kept_width eq ""} {
+    set core_area [expr {$area / $first_utilization + $sram_area}]
+    set height [expr {[snap [expr {sqrt($core_area / $aspect_ratio)}] $row_height]}]
+    set width [expr {[snap [expr {$core_area / $height}] $site_width]}]
+  } else {
+    set width $kept_width
+    set least [snap_up [expr {$sram_height + 2 * $sram_halo_y}] $row_height]
+    set height [snap_up [expr {($area / $target_utilization + $sram_area) / $width}] $row_height]
+    set height [expr {max($height, $least)}]
+  }
   set die_width [expr {$width + 2 * $core_margin}]
   set die_height [expr {$height + 2 * $core_margin}]
   initialize_floorplan -site $::site \
@@ -105,6 +126,29 @@ foreach inst [$block getInsts] {
 }
 lassign [lay_out_core [expr {$cell_area + $taps}]] core_width core_height
 set taps [tap_area]
+
+proc remove_taps {} {
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::tap_cell} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# a revision that keeps the first revision's width gives up height instead, sized as above with its own taps
+if {$keep_first_width} {
+  set first_width $core_width
+  remove_taps
+  lay_out_core [expr {$cell_area + $taps}] $first_width
+  set taps [tap_area]
+  remove_taps
+  lassign [lay_out_core [expr {$cell_area + $taps}] $first_width] core_width core_height
+  set taps [tap_area]
+  set utilization [expr {($cell_area + $taps) / ($core_width * $core_height - $sram_area)}]
+  if {$utilization > $target_utilization + 1e-6} {
+    error [format "utilization %.2f%% exceeds the target of %.0f%%" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+  }
+}
 
 # pins
 proc spread_pins {side bands} {
