@@ -614,12 +614,21 @@ def check_top(report, design, scan_design, macros, settings):
                   f"{100 * utilization:.1f}% of the spines and strips at the floorplan, at most {100 * target:.0f}%")
 
     # pins by side and height; the pin line is the second revision's die height on the row grid, less a pin
-    # width and the corner clearance
-    middle = (y1 + y2) / 2
+    # width and the corner clearance. The second revision's die is that height, and its west, east and
+    # south pins stand where the first revision's do, so mid-height is the first revision's
     row = round(macros_site_height(macros, design) * units)
     if row <= 0:
         raise CheckError("no row height in the cell LEFs")
-    revision_height = (share * height + 1e-6 * units) // row * row
+    second = settings.get("second_revision") == "1"
+    first_height = height
+    if second:
+        frozen_area = setting(settings, "die_area", float)
+        aspect_set = setting(settings, "die_aspect", float)
+        first_height = round(((frozen_area * aspect_set) ** 0.5 * units + 1e-6 * units) // row * row)
+    middle = y1 + first_height / 2
+    revision_height = (share * first_height + 1e-6 * units) // row * row
+    if second and revision_height != height:
+        raise CheckError(f"die height {height / units:.3f} um, not the second revision's {revision_height / units:.3f} um")
     merge = design["regions"].get("merge")
     if not merge:
         raise CheckError("the DEF has no region merge")
@@ -665,7 +674,9 @@ def check_top(report, design, scan_design, macros, settings):
             bank = boxes[index]
             # a lane whose partition reaches above the pin line may start beside the partition below
             floor = boxes[index - 1][1] if index > 0 and bank[3] > y1 + revision_height - clearance * units else bank[1]
-            if not floor <= centre[1] <= bank[3]:
+            # in the second revision a lane's pins may reach into the channel above its shorter partition
+            ceiling = boxes[index + 1][1] if second and index + 1 < count else bank[3]
+            if not floor <= centre[1] <= ceiling:
                 lanes.append(name)
         if name in ("clk", "rst_n") and abs(centre[1] - middle) > 2 * units:
             wrong.append(f"{name} {(centre[1] - middle) / units:+.3f} um from mid-height")

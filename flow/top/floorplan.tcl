@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# a revision's own settings, read over the first revision's
+set second_revision 0
+if {[info exists ::env(TOP_REVISION)] && $::env(TOP_REVISION) ne ""} {
+  source $::env(TOP_REVISION)
+}
+
 # design
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -208,9 +214,25 @@ set column_height [expr {($bank_count - 1) * $bank_pitch + $bank_height}]
 # outline: the frozen die area at the specified aspect, on the row and site grids
 set die_height [snap_down [expr {sqrt($die_area * $die_aspect)}] $row_height]
 set die_width [snap_down [expr {$die_area / $die_height}] $site_width]
+set first_die_height $die_height
+set revision_height [snap_down [expr {$revision_height_share * $die_height}] $row_height]
 
 # the column ends a strip below the north edge; the merge control fills the south-west corner below it
 set column_bottom [snap_down [expr {$die_height - $north_strip_height - $column_height}] $grid_y]
+
+# the second revision keeps the first revision's width and gives up the north of its height; its column
+# starts where the first revision's does, and its pins are the first revision's
+if {$second_revision} {
+  read_first_revision $::env(TOP_FIRST_DEF)
+  if {$first_die ne [list 0 0 [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]} {
+    error "the first revision's die $first_die is not the one derived here"
+  }
+  set die_height $revision_height
+  set column_bottom [um [lindex $first_origin 1]]
+  if {$column_bottom + $column_height > $die_height + 1e-6} {
+    error [format "the column of %.3f um from %.3f um overruns the die of %.3f um" $column_height $column_bottom $die_height]
+  }
+}
 set north [expr {$die_height - $column_bottom - $column_height}]
 set merge_top [snap_down [expr {$column_bottom - $channel}] $row_height]
 
@@ -232,6 +254,18 @@ if {[dict exists $unit_area staging]} {
 # the west spine takes the rest of the width, with the column's origin on its grid
 set west [snap_down [expr {$die_width - $bank_width - $east}] $grid_x]
 set east [expr {$die_width - $west - $bank_width}]
+
+# the second revision keeps the first revision's spines, so staging takes the height that its cells need there
+if {$second_revision} {
+  set west [um [lindex $first_origin 0]]
+  set east [expr {$die_width - $west - $bank_width}]
+  if {$east < $east_spine_width} {
+    error [format "an east spine of %.3f um is narrower than the spine's minimum" $east]
+  }
+  if {[dict exists $unit_area staging]} {
+    set staging_height [expr {max($staging_height, [dict get $unit_area staging] / $region_utilization / ($east - $bank_halo))}]
+  }
+}
 if {$west < max($west_spine_width, $lane_strip + $bank_halo)} {
   error [format "a west spine of %.3f um is narrower than the lanes or the spine's minimum" $west]
 }
@@ -309,8 +343,8 @@ set staging_low 0.0
 set staging_high 0.0
 if {[dict exists $unit_area staging]} {
   set spine_left [expr {$west + $bank_width + $bank_halo}]
-  set staging_low [snap_down [expr {max($column_bottom, $die_height / 2 - $staging_height / 2)}] $row_height]
-  set staging_high [snap_up [expr {min($die_height - $north, $die_height / 2 + $staging_height / 2)}] $row_height]
+  set staging_low [snap_down [expr {max($column_bottom, $first_die_height / 2 - $staging_height / 2)}] $row_height]
+  set staging_high [snap_up [expr {min($die_height - $north, $first_die_height / 2 + $staging_height / 2)}] $row_height]
   hold_unit staging [list [list $spine_left $staging_low $die_width $staging_high]]
 }
 puts [format "cells of no region %.1f um2" $free_cells]
@@ -386,77 +420,80 @@ set end_pitch [expr {[lindex [track_grid $pin_layer_end x] 1] * $pin_pitch_track
 
 # pin line: the second revision's die height on the row grid, less a pin and a corner clearance; every
 # west, east and south pin stays below it, so that the second revision keeps them where they are
-set revision_height [snap_down [expr {$revision_height_share * $die_height}] $row_height]
 set pin_width [um [[$tech findLayer $pin_layer_side] getWidth]]
 set pin_line [expr {$revision_height - $pin_width - $pin_corner_clearance}]
 
-# pins of one edge may not share a stretch of it
-set claimed {}
-proc claim {edge label first last} {
-  foreach entry $::claimed {
-    lassign $entry other_edge other_label low high
-    if {$other_edge eq $edge && $first <= $high && $last >= $low} {
-      error [format "%s pins (%.3f to %.3f um) overlap %s pins on the %s edge" $label $first $last $other_label $edge]
+if {$second_revision} {
+  copy_first_pins [expr {round(($first_die_height - $die_height) * $dbu)}] [expr {round($pin_line * $dbu)}]
+} else {
+  # pins of one edge may not share a stretch of it
+  set claimed {}
+  proc claim {edge label first last} {
+    foreach entry $::claimed {
+      lassign $entry other_edge other_label low high
+      if {$other_edge eq $edge && $first <= $high && $last >= $low} {
+        error [format "%s pins (%.3f to %.3f um) overlap %s pins on the %s edge" $label $first $last $other_label $edge]
+      }
     }
+    lappend ::claimed [list $edge $label $first $last]
   }
-  lappend ::claimed [list $edge $label $first $last]
-}
 
-# west: each lane from its partition's south edge; where the pin line would cut a lane short, it starts
-# lower, and so may the lanes below it, but never below the partition under its own
-set track [expr {$side_pitch / $pin_pitch_tracks}]
-set limit $pin_line
-set lane_starts {}
-for {set lane [expr {$bank_count - 1}]} {$lane >= 0} {incr lane -1} {
-  set names [port_bits [list park${lane}_valid park${lane}_ready park${lane}_miss0* park${lane}_miss1* park${lane}_rob* park${lane}_payload*]]
-  set span [expr {([llength $names] - 1) * $side_pitch}]
-  set start [expr {min([lindex $bank_bounds $lane 0] + $lane_pin_margin, $limit - $span - $track)}]
-  if {$lane > 0 && $start < [lindex $bank_bounds [expr {$lane - 1}] 0]} {
-    error [format "lane %d pins would start at %.3f um, below the partition under its own" $lane $start]
+  # west: each lane from its partition's south edge; where the pin line would cut a lane short, it starts
+  # lower, and so may the lanes below it, but never below the partition under its own
+  set track [expr {$side_pitch / $pin_pitch_tracks}]
+  set limit $pin_line
+  set lane_starts {}
+  for {set lane [expr {$bank_count - 1}]} {$lane >= 0} {incr lane -1} {
+    set names [port_bits [list park${lane}_valid park${lane}_ready park${lane}_miss0* park${lane}_miss1* park${lane}_rob* park${lane}_payload*]]
+    set span [expr {([llength $names] - 1) * $side_pitch}]
+    set start [expr {min([lindex $bank_bounds $lane 0] + $lane_pin_margin, $limit - $span - $track)}]
+    if {$lane > 0 && $start < [lindex $bank_bounds [expr {$lane - 1}] 0]} {
+      error [format "lane %d pins would start at %.3f um, below the partition under its own" $lane $start]
+    }
+    lassign [place_edge_pins $names west $pin_layer_side $start] first last
+    if {$last > $limit} {
+      error [format "lane %d pins reach %.3f um, above %.3f um" $lane $last $limit]
+    }
+    claim west "lane $lane" $first $last
+    set lane_starts [linsert $lane_starts 0 $first]
+    set limit [expr {$first - $side_pitch}]
   }
-  lassign [place_edge_pins $names west $pin_layer_side $start] first last
-  if {$last > $limit} {
-    error [format "lane %d pins reach %.3f um, above %.3f um" $lane $last $limit]
+
+  # west: clock and reset at mid-height, the flush just above them
+  set middle [expr {$die_height / 2}]
+  set names [port_bits {clk rst_n}]
+  lassign [place_edge_pins $names west $pin_layer_side $middle] first last
+  claim west "clock and reset" $first $last
+  set names [port_bits {flush_valid flush_rob*}]
+  lassign [place_edge_pins $names west $pin_layer_side [expr {$last + $side_pitch}]] first last
+  claim west flush $first $last
+
+  # south: fills beside the merge control, at the west end of the south edge
+  set names [port_bits {fill0_valid fill0_id* fill1_valid fill1_id*}]
+  lassign [place_edge_pins $names south $pin_layer_end 1.0] first last
+  if {$last > $merge_width} {
+    error "fill pins reach $last um, beyond the merge control"
   }
-  claim west "lane $lane" $first $last
-  set lane_starts [linsert $lane_starts 0 $first]
-  set limit [expr {$first - $side_pitch}]
-}
 
-# west: clock and reset at mid-height, the flush just above them
-set middle [expr {$die_height / 2}]
-set names [port_bits {clk rst_n}]
-lassign [place_edge_pins $names west $pin_layer_side $middle] first last
-claim west "clock and reset" $first $last
-set names [port_bits {flush_valid flush_rob*}]
-lassign [place_edge_pins $names west $pin_layer_side [expr {$last + $side_pitch}]] first last
-claim west flush $first $last
+  # east: reinsertion ports and credits centred on mid-height
+  set names {}
+  for {set port 0} {$port < 4} {incr port} {
+    lappend names {*}[port_bits [list rein${port}_valid rein${port}_data* rein${port}_credit]]
+  }
+  set span [expr {[llength $names] * $side_pitch}]
+  lassign [place_edge_pins $names east $pin_layer_side [expr {$middle - $span / 2}]] first last
+  if {$last > $pin_line} {
+    error "reinsertion pins reach $last um, above the pin line"
+  }
 
-# south: fills beside the merge control, at the west end of the south edge
-set names [port_bits {fill0_valid fill0_id* fill1_valid fill1_id*}]
-lassign [place_edge_pins $names south $pin_layer_end 1.0] first last
-if {$last > $merge_width} {
-  error "fill pins reach $last um, beyond the merge control"
+  # north: test pins at the west end, then the register interface over the rest of the west spine, where
+  # the register block and the stall counters sit
+  set names [port_bits {scan_en scan_in* scan_out*}]
+  lassign [place_edge_pins $names north $pin_layer_end 1.0] first last
+  set names [port_bits {axi_clk axi_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
+  set span [expr {[llength $names] * $end_pitch}]
+  place_edge_pins $names north $pin_layer_end [expr {max($last + $end_pitch, ($west - $span) / 2)}]
 }
-
-# east: reinsertion ports and credits centred on mid-height
-set names {}
-for {set port 0} {$port < 4} {incr port} {
-  lappend names {*}[port_bits [list rein${port}_valid rein${port}_data* rein${port}_credit]]
-}
-set span [expr {[llength $names] * $side_pitch}]
-lassign [place_edge_pins $names east $pin_layer_side [expr {$middle - $span / 2}]] first last
-if {$last > $pin_line} {
-  error "reinsertion pins reach $last um, above the pin line"
-}
-
-# north: test pins at the west end, then the register interface over the rest of the west spine, where
-# the register block and the stall counters sit
-set names [port_bits {scan_en scan_in* scan_out*}]
-lassign [place_edge_pins $names north $pin_layer_end 1.0] first last
-set names [port_bits {axi_clk axi_rst_n s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}]
-set span [expr {[llength $names] * $end_pitch}]
-place_edge_pins $names north $pin_layer_end [expr {max($last + $end_pitch, ($west - $span) / 2)}]
 
 # every port placed
 foreach bterm [$block getBTerms] {

@@ -14,6 +14,9 @@ TOP_SCAN_INSERT ?= flow/scan_insert.tcl
 TOP_SCAN_STITCH ?= flow/scan_stitch.tcl
 TOP_PICTURE ?= doc/images/wib_top.png
 TOP_COMMON := flow/top/settings.tcl tools/tools.mk flow/platform.mk
+TOP_REVISION ?=
+TOP_FIRST_DEF ?=
+TOP_SETTINGS ?= flow/top/settings.tcl $(TOP_REVISION)
 
 # the top depends on the partition's views and the synthesized netlist, so make rebuilds them first when
 # their sources changed; to place against the present ones, add -o for each, for example
@@ -28,7 +31,7 @@ TOP_ENV = KIT_DIR="$(KIT_DIR)" TECH_LEF="$(TECH_LEF)" CELL_LEFS="$(CELL_LEFS)" \
   TOP_NETLIST="$(TOP_NETLIST)" TOP_SDC="$(TOP_SDC)" BANK_LEF="$(TOP_BANK_LEF)" \
   BANK_SLOW_LIB="$(TOP_BANK_SLOW_LIB)" BANK_FAST_LIB="$(TOP_BANK_FAST_LIB)" \
   SCAN_INSERT="$(TOP_SCAN_INSERT)" SCAN_STITCH="$(TOP_SCAN_STITCH)" REPORTS_DIR="$(TOP_BUILD)/reports" \
-  CTS_ARGS="$(TOP_CTS_ARGS)"
+  CTS_ARGS="$(TOP_CTS_ARGS)" TOP_REVISION="$(TOP_REVISION)" TOP_FIRST_DEF="$(TOP_FIRST_DEF)"
 
 # each stage starts from the database of the one before
 define top_stage
@@ -42,7 +45,7 @@ endef
 floorplan-top: $(TOP_BUILD)/floorplan.odb
 
 $(TOP_BUILD)/floorplan.sha256: $(TOP_NETLIST) $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) FORCE
-	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) flow/top/floorplan.tcl $(TOP_COMMON) $(TECH_LEF) $(CELL_LEFS),$(SLOW_LIBS),$(PNR_VERSION))
+	$(call content_stamp,$(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(TOP_BANK_SLOW_LIB) flow/top/floorplan.tcl $(TOP_COMMON) $(TECH_LEF) $(CELL_LEFS) $(TOP_REVISION) $(TOP_FIRST_DEF),$(SLOW_LIBS),$(PNR_VERSION))
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha256
 	$(call top_stage,floorplan)
@@ -141,7 +144,7 @@ $(TOP_PICTURE): $(TOP_BUILD)/eco.odb flow/picture.tcl
 	magick $(TOP_BUILD)/layout.png -resize 500x -colors 64 -strip $@
 
 # floorplan targets of the placed top
-TOP_CHECK = python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl \
+TOP_CHECK = python3 scripts/check_floorplan.py --level top --settings $(TOP_SETTINGS) \
   --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_BANK_LEF)
 
 check-floorplan-top: $(TOP_BUILD)/place.odb
@@ -188,3 +191,44 @@ long-paths-top:
 	$(TOP_ENV) LONG_PATHS_STAGE=$(LONG_PATHS_STAGE) $(PNR) -log $(TOP_BUILD)/logs/long_paths.log flow/top/long_paths.tcl > /dev/null 2>&1 \
 	  || { tail -n 20 $(TOP_BUILD)/logs/long_paths.log; exit 1; }
 	@grep -m 4 "^[a-z].*: slack" $(TOP_BUILD)/reports/long_paths_$(LONG_PATHS_STAGE).txt
+
+# second revision: the same netlist at 92% of the height, with the revision's partition and the first
+# revision's pins, read from its floorplan, in build folders of their own
+TOP_REV2_STEPS := floorplan pdn place cts grt route eco finish gds picture check-floorplan grid-study long-paths
+TOP_REV2_VARS := $(BANK_REV2_VARS) TOP_BUILD=$(BUILD)/$(TOP)_rev2 TOP_NETLIST=$(BUILD)/$(TOP)/synth.v \
+  TOP_BANK_BUILD=$(BUILD)/wib_bank_rev2 TOP_REVISION=flow/top/rev2.tcl TOP_FIRST_DEF=$(BUILD)/$(TOP)/floorplan.def \
+  TOP_PICTURE=$(BUILD)/$(TOP)_rev2/$(TOP).png
+.PHONY: $(addsuffix -top-rev2,$(TOP_REV2_STEPS)) gds-rev2
+
+$(addsuffix -top-rev2,$(TOP_REV2_STEPS)): $(TOP_BUILD)/floorplan.odb
+	$(MAKE) --no-print-directory $(@:-rev2=) $(TOP_REV2_VARS)
+
+gds-rev2: gds-bank-rev2 gds-top-rev2
+
+# pins of the two revisions' routed tops, edge, layer and box of each; west, east and south pins must be
+# kept, and north pins moved with the edge in the same order
+PIN_COMPARE_FIRST ?= $(TOP_BUILD)/final.def
+PIN_COMPARE_SECOND ?= $(BUILD)/$(TOP)_rev2/final.def
+PIN_COMPARE = $(PYTHON_EXE) scripts/pin_compare.py --settings flow/top/settings.tcl
+.PHONY: pin-compare pin-compare-bad
+
+pin-compare:
+	@mkdir -p $(BUILD)/$(TOP)_rev2/reports
+	$(PIN_COMPARE) $(PIN_COMPARE_FIRST) $(PIN_COMPARE_SECOND) --table $(BUILD)/$(TOP)_rev2/reports/pin_compare.tsv \
+	  | tee $(BUILD)/$(TOP)_rev2/reports/pin_compare.txt; exit $${PIPESTATUS[0]}
+
+# the comparison must reject the bad case at each fault planted in it: a west pin one unit off, an east
+# pin on another layer, a south pin moved into the strip given up, a north pin moved along the edge, a
+# north pin moved by the wrong height and two north pins swapped
+PIN_COMPARE_BAD_RULES := kept strip north order
+pin-compare-bad:
+	@mkdir -p $(BUILD)
+	@if $(PIN_COMPARE) $(PIN_COMPARE_FIRST) tests/cases/pin_compare_bad.def > $(BUILD)/pin_compare_bad.txt 2>&1; then \
+	  echo "pin_compare.py passed tests/cases/pin_compare_bad.def"; exit 1; \
+	fi
+	@for rule in $(PIN_COMPARE_BAD_RULES); do \
+	  grep -q "^FAIL $$rule:" $(BUILD)/pin_compare_bad.txt \
+	    || { cat $(BUILD)/pin_compare_bad.txt; echo "pin_compare.py rejected the bad case, but not at rule $$rule"; exit 1; }; \
+	done
+	@grep "^FAIL" $(BUILD)/pin_compare_bad.txt
+	@echo "pin_compare.py rejected tests/cases/pin_compare_bad.def at rules $(PIN_COMPARE_BAD_RULES), as it should"
