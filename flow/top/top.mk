@@ -218,7 +218,7 @@ pin-compare:
 	  | tee $(BUILD)/$(TOP)_rev2/reports/pin_compare.txt; exit $${PIPESTATUS[0]}
 
 # the comparison must reject the bad case at each fault planted in it: a west pin one unit off, an east
-# pin on another layer, a south pin moved into the strip given up, a north pin moved along the edge, a
+# pin on another layer, a west pin moved into the strip given up, a north pin moved along the edge, a
 # north pin moved by the wrong height and two north pins swapped
 PIN_COMPARE_BAD_RULES := kept strip north order
 pin-compare-bad:
