@@ -158,8 +158,8 @@ $(BANK_BUILD)/$(BANK)_%.lib: $(BANK_BUILD)/abstract.sha256
 $(BANK_BUILD)/$(BANK).lef: $(BANK_BUILD)/$(BANK)_slow.lib
 
 # floorplan and scan targets of the placed bank
-BANK_CHECK = python3 scripts/check_floorplan.py --level bank --settings $(BANK_SETTINGS) \
-  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+bank_check = python3 scripts/check_floorplan.py --level bank --settings $(1) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+BANK_CHECK = $(call bank_check,$(BANK_SETTINGS))
 
 check-floorplan-bank: $(BANK_BUILD)/place.odb
 	$(BANK_CHECK) --scan-def $(BANK_BUILD)/scan.def --def $(BANK_BUILD)/place.def \
@@ -181,3 +181,21 @@ BANK_REV2_VARS := BANK_BUILD=$(BUILD)/$(BANK)_rev2 BANK_NETLIST=$(BUILD)/$(BANK)
 
 $(addsuffix -bank-rev2,$(BANK_REV2_STEPS)):
 	$(MAKE) --no-print-directory $(@:-rev2=) $(BANK_REV2_VARS)
+
+# the second revision's check must reject a partition too short for the register files' halos and one
+# above the utilization limit
+BANK_REV2_BAD_CASES := bank_short_bad:keep-outs bank_dense_bad:utilization.limit
+.PHONY: check-floorplan-bank-rev2-bad
+
+check-floorplan-bank-rev2-bad:
+	@mkdir -p $(BUILD)
+	@for entry in $(BANK_REV2_BAD_CASES); do \
+	  case=tests/cases/$${entry%%:*}.def; rule=$${entry#*:}; rule=$${rule//./ }; \
+	  if $(call bank_check,flow/bank/settings.tcl flow/bank/rev2.tcl) --scan-def $$case --def $$case > $(BUILD)/$${entry%%:*}.txt 2>&1; then \
+	    echo "check_floorplan.py passed $$case"; exit 1; \
+	  elif grep -q "^FAIL $$rule:" $(BUILD)/$${entry%%:*}.txt; then \
+	    echo "check_floorplan.py rejected $$case at rule $$rule, as it should"; \
+	  else \
+	    cat $(BUILD)/$${entry%%:*}.txt; echo "check_floorplan.py rejected $$case, but not at rule $$rule"; exit 1; \
+	  fi; \
+	done
