@@ -354,6 +354,57 @@ build of the new floorplan (run 013).
        and on a 41.04 um pitch (3.24 um channels) 325.08 um.
      - Floorplan report of run 013
 
+Second revision
+---------------
+
+The second revision gives the north 8% of the block's height to the
+load-store unit (the specification's section Late change). Its die is
+245.484 x 451.170 um, and the column of partitions keeps the first
+revision's origin at 110.16 um. The cases below were worked against that
+floorplan before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - A partition of 35 um cannot hold the register files.
+       Two 33.6 um macros with their 1.08 um halos need 35.91 um of core on
+       the row grid, and with the 0.54 um margins a die of 36.99 um. A 35 um
+       die leaves 33.92 um of core, so the rows at both ends cross the halos,
+       and its cells would fill 72% of the core against the 66% limit.
+     - Serious
+     - The partition's floorplan keeps the first revision's width and takes
+       the larger of two heights on the row grid, the one that holds the
+       register files with their halos and the one that keeps the cells
+       within 66%. It stops if the result exceeds the limit. The partition
+       is 166.806 x 37.800 um at 65.94%.
+     - Floorplan check of the partition, rules keep-outs and utilization
+       limit (``make check-floorplan-bank-rev2``, and
+       ``make check-floorplan-bank-rev2-bad`` with the bad cases
+       ``bank_short_bad`` and ``bank_dense_bad``)
+   * - SR-2
+     - The column can overrun the die through the pitch grid. Partition
+       origins lie on the 2.16 um grid, and the pitch is the partition
+       height plus the planned 5 um channel, rounded to that grid. A
+       partition of 39.69 um rounds to a 45.36 um pitch, and the column then
+       needs 357.21 um of the 341.01 um between the first revision's column
+       origin and the second revision's north edge.
+     - Serious
+     - The partition takes the least height that the utilization limit
+       allows (37.80 um, a 43.20 um pitch, 5.40 um channels, 340.20 um of
+       column). The top's floorplan starts the column at the first
+       revision's origin and stops with an error when the column overruns
+       the die, so that no pin, spine or merge-control block is moved to make
+       room.
+     - Top floorplan stage (``make floorplan-top-rev2``), which stops on a
+       column that overruns the die, and the floorplan check's channel rule
+
 Later changes
 -------------
 

@@ -217,13 +217,14 @@ pin-compare:
 	$(PIN_COMPARE) $(PIN_COMPARE_FIRST) $(PIN_COMPARE_SECOND) --table $(BUILD)/$(TOP)_rev2/reports/pin_compare.tsv \
 	  | tee $(BUILD)/$(TOP)_rev2/reports/pin_compare.txt; exit $${PIPESTATUS[0]}
 
-# the comparison must reject the bad case at each fault planted in it: a west pin one unit off, an east
-# pin on another layer, a west pin moved into the strip given up, a north pin moved along the edge, a
-# north pin moved by the wrong height and two north pins swapped
+# the comparison must reject the bad case, against the first revision's pins as placed, at each fault
+# planted in it: a west pin one unit off, an east pin on another layer, a west pin moved into the strip
+# given up, a north pin moved along the edge, a north pin moved by the wrong height and two north pins
+# swapped
 PIN_COMPARE_BAD_RULES := kept strip north order
 pin-compare-bad:
 	@mkdir -p $(BUILD)
-	@if $(PIN_COMPARE) $(PIN_COMPARE_FIRST) tests/cases/pin_compare_bad.def > $(BUILD)/pin_compare_bad.txt 2>&1; then \
+	@if $(PIN_COMPARE) $(TOP_BUILD)/floorplan.def tests/cases/pin_compare_bad.def > $(BUILD)/pin_compare_bad.txt 2>&1; then \
 	  echo "pin_compare.py passed tests/cases/pin_compare_bad.def"; exit 1; \
 	fi
 	@for rule in $(PIN_COMPARE_BAD_RULES); do \
