@@ -629,9 +629,10 @@ def check_top(report, design, scan_design, macros, settings):
     revision_height = (share * first_height + 1e-6 * units) // row * row
     if second and revision_height != height:
         raise CheckError(f"die height {height / units:.3f} um, not the second revision's {revision_height / units:.3f} um")
-    merge = design["regions"].get("merge")
+    # placement drops the regions, so they come from the DEF of the floorplan's scan netlist
+    merge = design["regions"].get("merge") or scan_design["regions"].get("merge")
     if not merge:
-        raise CheckError("the DEF has no region merge")
+        raise CheckError("neither DEF has the region merge")
     merge_east = max(box[2] for box in merge)
     wrong = []
     high = []
