@@ -37,7 +37,7 @@ step equiv-bad make equiv-bad
 step floorplan-bank make check-floorplan-bank
 step floorplan-top make check-floorplan-top
 step floorplan-bad make check-floorplan-bad
-step floorplan-rev2-bad make check-floorplan-bank-rev2-bad
+step floorplan-rev2-bad make check-floorplan-bank-rev2-bad check-floorplan-top-rev2-bad
 step pin-compare-bad make pin-compare-bad
 
 # reset and scan checks of the project's own, each with its bad case

@@ -144,8 +144,8 @@ $(TOP_PICTURE): $(TOP_BUILD)/eco.odb flow/picture.tcl
 	magick $(TOP_BUILD)/layout.png -resize 500x -colors 64 -strip $@
 
 # floorplan targets of the placed top
-TOP_CHECK = python3 scripts/check_floorplan.py --level top --settings $(TOP_SETTINGS) \
-  --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_BANK_LEF)
+top_check = python3 scripts/check_floorplan.py --level top --settings $(1) --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_BANK_LEF)
+TOP_CHECK = $(call top_check,$(TOP_SETTINGS))
 
 check-floorplan-top: $(TOP_BUILD)/place.odb
 	$(TOP_CHECK) --scan-def $(TOP_BUILD)/scan.def --def $(TOP_BUILD)/place.def
@@ -198,7 +198,7 @@ TOP_REV2_STEPS := floorplan pdn place cts grt route eco finish gds picture check
 TOP_REV2_VARS := $(BANK_REV2_VARS) TOP_BUILD=$(BUILD)/$(TOP)_rev2 TOP_NETLIST=$(BUILD)/$(TOP)/synth.v \
   TOP_BANK_BUILD=$(BUILD)/wib_bank_rev2 TOP_REVISION=flow/top/rev2.tcl TOP_FIRST_DEF=$(BUILD)/$(TOP)/floorplan.def \
   TOP_PICTURE=$(BUILD)/$(TOP)_rev2/$(TOP).png
-.PHONY: $(addsuffix -top-rev2,$(TOP_REV2_STEPS)) gds-rev2
+.PHONY: $(addsuffix -top-rev2,$(TOP_REV2_STEPS)) gds-rev2 check-floorplan-top-rev2-bad
 
 $(addsuffix -top-rev2,$(TOP_REV2_STEPS)): $(TOP_BUILD)/floorplan.odb
 	$(MAKE) --no-print-directory $(@:-rev2=) $(TOP_REV2_VARS)
@@ -233,3 +233,15 @@ pin-compare-bad:
 	done
 	@grep "^FAIL" $(BUILD)/pin_compare_bad.txt
 	@echo "pin_compare.py rejected tests/cases/pin_compare_bad.def at rules $(PIN_COMPARE_BAD_RULES), as it should"
+
+# the second revision's check must reject a die taller than the revision's share of the first's height
+check-floorplan-top-rev2-bad:
+	@mkdir -p $(BUILD)
+	@if $(call top_check,flow/top/settings.tcl flow/top/rev2.tcl) --scan-def tests/cases/top_rev2_height_bad.def --def tests/cases/top_rev2_height_bad.def \
+	  > $(BUILD)/top_rev2_height_bad.txt 2>&1; then \
+	  echo "check_floorplan.py passed tests/cases/top_rev2_height_bad.def"; exit 1; \
+	elif grep -q "^FAIL input: die height" $(BUILD)/top_rev2_height_bad.txt; then \
+	  echo "check_floorplan.py rejected tests/cases/top_rev2_height_bad.def at its die height, as it should"; \
+	else \
+	  cat $(BUILD)/top_rev2_height_bad.txt; echo "check_floorplan.py rejected tests/cases/top_rev2_height_bad.def, but not at its die height"; exit 1; \
+	fi
