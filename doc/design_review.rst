@@ -361,7 +361,7 @@ The second revision gives the north 8% of the block's height to the
 load-store unit (the specification's section Late change). Its die is
 245.484 x 451.170 um, and the column of partitions keeps the first
 revision's origin at 110.16 um. The cases below were worked against that
-floorplan before it was built.
+floorplan before it was built, and checked on its first build (run 014).
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +403,8 @@ floorplan before it was built.
        the die, so that no pin, spine or merge-control block is moved to make
        room.
      - Top floorplan stage (``make floorplan-top-rev2``), which stops on a
-       column that overruns the die, and the floorplan check's channel rule
+       column that overruns the die. It stopped on a trial with 8 um planned
+       channels, a 45.36 um pitch and a 355.32 um column (run 014).
 
 Later changes
 -------------

@@ -141,3 +141,25 @@ passes through it is an estimate.
      - 0
      - 15,340
      - 012-top-grid-ir
+   * - 014
+     - 185b694
+     - wib_bank_rev2
+     - routed, ECO, GDS, sign-off subset (slack, electrical, DRC)
+     - +22.3
+     - 0
+     - +2.8 (FF)
+     - none
+     - 0
+     - 3,982
+     - 014-second-revision
+   * - 014
+     - 185b694
+     - wib_top_rev2
+     - routed, ECO, GDS
+     - +7.9
+     - 0
+     - +7.5 (FF)
+     - none
+     - 0
+     - 15,564
+     - 014-second-revision
