@@ -63,6 +63,13 @@ Pins. ``make pin-compare`` against the first revision's routed DEF::
     pins by edge: east 520, north 183, south 16, west 1108
     PASS every west, east and south pin kept, north pins moved with the edge
 
+``signoff run signoff/wib_top_rev2.toml --only frozen -j 2``, against the same routed DEF::
+
+    PASS  frozen       4 of 4 items passed, 436 s
+            note: pins: frozen.except allows 183 changes
+
+Ports, pin shapes and pin order show 0 changes, and the 183 allowed changes are the north pins.
+
 Power grid. The bump lists of ``signoff/wib_top_rev2.toml`` were generated from the revision's
 power-grid DEF (405 VDD and 288 VSS points). ``make grid-study-top-rev2`` gave 1.17% of VDD and
 2.56% of VSS, against the limit of 2%. The worst point is the middle of ``u_bank7`` at y = 429.8 um.
