@@ -2737,6 +2737,41 @@ module wib_tb;
     drain(400);
   endtask
 
+  // one cycle of eight parks that each merge two waiting groups, then two fills a cycle of IDs that no park
+  // waits on, each ID filled again 20 cycles later. one merge is decided for each arrival and the other pairs
+  // wait a step each, so the fills queue behind them although no further park is accepted
+  task automatic run_merge_burst();
+    wib_op firsts[$];
+    wib_op pairs[$];
+    longint cycle;
+    begin_test("merge burst eight parks that each need a merge, then two fills every cycle");
+    wait_idle();
+    for (int lane = 0; lane < BANKS; lane++) begin
+      firsts.push_back(park(lane, 10 + 2 * lane, 10 + 2 * lane));
+      firsts.push_back(park(lane, 11 + 2 * lane, 11 + 2 * lane));
+    end
+    wait_accepted(firsts, 400);
+    steps(8);
+    for (int lane = 0; lane < BANKS; lane++) begin
+      pairs.push_back(make(lane, 10 + 2 * lane, 11 + 2 * lane));
+    end
+    present_together(pairs, -1, -1, cycle);
+    for (int count = 0; count < 70; count++) begin
+      fill_two(56 + (2 * count) % 40, 57 + (2 * count) % 40);
+    end
+    for (int lane = 0; lane < BANKS; lane++) begin
+      fill_two(10 + 2 * lane, 11 + 2 * lane);
+    end
+    wait_emitted(firsts, 600);
+    wait_emitted(pairs, 600);
+    for (int lane = 0; lane < BANKS; lane++) begin
+      expect_tag(firsts[2 * lane:2 * lane + 1], 11 + 2 * lane);
+      expect_tag(pairs[lane:lane], 11 + 2 * lane);
+    end
+    end_test();
+    drain(400);
+  endtask
+
   // ordering rules inside one cycle
   task automatic run_ordering();
     wib_op a;
@@ -3417,8 +3452,10 @@ module wib_tb;
       "review": begin
         run_review();
         run_backlog();
+        run_merge_burst();
       end
       "backlog": run_backlog();
+      "merge_burst": run_merge_burst();
       "cases": run_cases();
       "ordering": run_ordering();
       // the sign-off bench takes at most twelve runs, so the models run also holds the hazards tests
