@@ -430,9 +430,48 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        32-entry arrival queue while the parks are still in decision.
      - Serious
      - None in the frozen RTL. The queue fills while the fills still arrive,
-       and the overflow assertion of the arrival queue fails. The design
-       needs either a bound on the decision time of the parks that the queue
-       holds or a deeper queue.
+       and the overflow assertion of the arrival queue fails. A hold of the
+       lanes on the decision work that waits, rather than on entries, could
+       cover this case, but BF-3 and BF-4 overflow the queue with parks that
+       are already accepted, so no hold of the lanes bounds the queue alone,
+       and a deeper queue needs the same bound on the decision time. The
+       decision must first be bounded for each accepted park (BF-3, BF-4),
+       and the hold and the depth then follow from that bound.
      - review run, test "backlog parks on two misses on every lane, then two
        fills every cycle", failing on the RTL and listed as open
+   * - BF-3
+     - P1 to P16 on miss 10 to 25 wait, each in a group of its own, two in
+       each bank. In one cycle lane L presents a park on misses 10 + 2L and
+       11 + 2L, so each of the eight parks needs a merge. One merge is
+       decided for the arrival, and each further park waits for the two
+       cycles after it and is then deferred in a step of its own. The next
+       group decides one more merge and defers the rest again. Fills of IDs
+       that no park waits on then arrive two a cycle, and every cycle of
+       that decision adds an entry to the arrival queue. No park is accepted
+       after the burst, so the lanes' ready plays no part.
+     - Serious
+     - None in the frozen RTL. The further parks that need a merge could be
+       deferred together in the merge's own step, which leaves about three
+       cycles for each such park (the merge and the two cycles after it).
+     - review run, test "merge burst eight parks that each need a merge,
+       then two fills every cycle", failing on the RTL (the overflow
+       assertion fails while the fills still arrive) and listed as open.
+       In run review it runs only once the backlog test passes, and alone as
+       ``+test=merge_burst``
+   * - BF-4
+     - The ports hold no credit, so the staging buffers fill, the walkers
+       stop, every bank's 16 walk credits are spent and completed groups
+       wait in the release queue with their slots. With 28 groups of one
+       micro-op in each bank, 12 of them waiting, all 96 slots are held. A
+       park on a reused miss ID then needs a slot, and its step waits for
+       one. A late park that finds the late queue full waits in the same
+       way. The decision stops while fills of other IDs keep arriving, and
+       any arrival queue overflows, though the interface states that
+       nothing is lost while the ports hold no credit.
+     - Serious
+     - None in the frozen RTL. A park that needs a slot when the step has
+       none at all, or room in a full late queue, could be deferred as a
+       late park without a slot is (MC-9), so that no step waits on port
+       credit. That changes the park rules and needs the pipeline model.
+     - Found by reasoning on the RTL. No test presents it yet
 

@@ -285,13 +285,36 @@ alone can add arrivals that the block cannot hold back. An assertion watches
 for overflow. Across the bench's random seeds 1 to 24 the deepest backlog was
 28 arrivals.
 
-The backlog is not bounded by the design. Parks on two different new misses
-are decided one a step, and ready falls only after eight arrivals wait, so
-eight such arrivals on every lane hold the decision for tens of cycles. Fills
-of their misses at two a cycle then fill the queue. In the review run's
-backlog test all 32 entries fill while the fills still arrive, and the
-overflow assertion fails at the next push. The case is listed as BF-2 in
-Corbelo-WIB design review.
+The backlog is not bounded by the design. One arrival is pushed at most in
+each cycle, because the parks and fills of a cycle form one arrival, and an
+entry leaves the queue when its group opens. A group of fills alone is decided
+in one cycle. The queue therefore grows by one entry in each cycle in which
+fills arrive while a group's parks are still in decision or an empty group
+counts off a gap. Its depth is bounded only if the decision cycles that the
+accepted parks can still need are bounded, and the frozen RTL leaves the
+queue unbounded in each of the following cases.
+
+- Parks on two different new misses are decided one a step, and ready falls
+  only after eight arrivals wait, so eight such arrivals on every lane hold
+  the decision for tens of cycles. Fills of their misses at two a cycle then
+  fill the queue. In the review run's backlog test all 32 entries fill while
+  the fills still arrive, and the overflow assertion fails at the next push
+  (BF-2 in Corbelo-WIB design review).
+- After the one merge of an arrival, every further park of the arrival that
+  needs a merge waits for the two cycles after the merge and is then deferred
+  in a step of its own. The next group decides one more merge and defers the
+  rest again, so eight such parks accepted in one cycle hold the decision for
+  tens of cycles with no further park accepted. In the merge burst test the
+  queue overflows under fills of IDs that no park waits on (BF-3).
+- A step waits for a ready slot, or for room in the late queue, until a
+  release returns one. A release waits for walk credit, and walk credit for
+  port credit, so while the ports hold no credit the decision can stop for
+  any length of time and the fills fill the queue (BF-4, found by reasoning
+  and not run).
+
+A hold of the lanes acts only on parks not yet accepted, so it bounds the
+queue only once every accepted park has a bounded decision time. Fills cannot
+be held back, and a deeper queue needs the same bound.
 
 Fills. A fill whose ID is below ``MISSES`` and waiting clears the waiting bit
 and decrements the count of its slot. The ID may be reused from the next cycle,
