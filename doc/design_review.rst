@@ -430,13 +430,15 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        32-entry arrival queue while the parks are still in decision.
      - Serious
      - None in the frozen RTL. The queue fills while the fills still arrive,
-       and the overflow assertion of the arrival queue fails. A hold of the
-       lanes on the decision work that waits, rather than on entries, could
-       cover this case, but BF-3 and BF-4 overflow the queue with parks that
-       are already accepted, so no hold of the lanes bounds the queue alone,
-       and a deeper queue needs the same bound on the decision time. The
-       decision must first be bounded for each accepted park (BF-3, BF-4),
-       and the hold and the depth then follow from that bound.
+       and the overflow assertion of the arrival queue fails. A hold on the
+       entries and the records that they hold leaves out the records already
+       in decision, up to six a lane, each of which can take a step of its
+       own, so a hold must count every undecided record. BF-3 and BF-4
+       overflow the queue with parks that are already accepted, so no hold
+       of the lanes bounds the queue alone, and a deeper queue needs the same
+       bound on the decision time. The decision must first be bounded for
+       each accepted park (BF-3, BF-4), and the hold and the depth then
+       follow from that bound.
      - review run, test "backlog parks on two misses on every lane, then two
        fills every cycle", failing on the RTL and listed as open
    * - BF-3
