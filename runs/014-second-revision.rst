@@ -35,8 +35,8 @@ Router markers               0                0                0                
 Cells                        20,531           20,852           107,757          111,631
 ===========================  ===============  ===============  ===============  ===============
 
-The first revision's figures are those of the builds in ``/var/cache/wib`` that the second revision's
-were started from. At global route the top's worst path runs from ``u_stall_counters.write_seen[6]``
+The first revision's figures are those of its flow builds (the partition of 276ec4e, the top of 85b61cf,
+with the same layout inputs as 49d74e9) that the second revision's were started from. At global route the top's worst path runs from ``u_stall_counters.write_seen[6]``
 to ``stall_count[197]`` through eight delay cells from the hold repair of the clock-tree stage. The
 repair rounds of the ECO stage took it to +7.9 ps, where the worst path is the merge control's
 ``head_unfilled0`` to ``eligible[2]``.
