@@ -1101,9 +1101,9 @@ Power
 -----
 
 VDD and VSS come from bumps on a staggered 50 um grid for each rail, each
-feeding the M9 straps under its 16 um pad. On the die of 313.254 x 384.480 um
-this gives about 48 bumps a rail, and no point is more than about 35 um from a
-bump of each rail.
+feeding the M9 straps under its 16 um pad. On the die of 245.484 x 490.590 um
+this gives 50 VDD bumps and 36 VSS bumps whose pads lie wholly on the die, and
+no point is more than about 35 um from a bump of each rail.
 
 The top grid is a mesh on M8 and M9 of straps as wide as the kit allows at
 the spacing of wide wires: 1.92 um straps 1 um apart on M8, a VDD and VSS pair
@@ -1131,10 +1131,10 @@ Outline
 ~~~~~~~
 
 The partition figures are those of the routed bank at ``MISSES`` = 96, and the
-top figures those of the placement and route of the final top RTL.
-Utilization is standard-cell area, taps included, over core area less SRAM
-area for a partition, and over the core area outside the partitions for the
-top. A partition's placement starts at 58% on the scan netlist.
+top figures those of the flow build of the top at 1:2 (run 013). Utilization is
+standard-cell area, taps included, over core area less SRAM area for a
+partition, and over the core area outside the partitions for the top. A
+partition's placement starts at 58% on the scan netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1152,73 +1152,60 @@ top. A partition's placement starts at 58% on the scan netlist.
      - Pitch 47.52 um, channels 5.13 um
    * - West and east spines
      - 15 um and 12 um
-     - 112.320 um and 34.128 um
-   * - South and north strips
+     - 43.200 um and 35.478 um
+   * - Below and above the column
      - 7.5 um each
-     - 4.32 um and 5.13 um
+     - The merge control, 105.03 um high, and a 5.13 um channel below bank 0;
+       5.40 um above bank 7
    * - Die
      - 207 x 410 um, about 1:2
-     - 313.254 x 384.480 um, 1:1.23
+     - 245.484 x 490.590 um, 1:2.00, 120,432 um²
    * - Top utilization
      - no figure
-     - 23.2% of spines and strips at the floorplan, 25.5% after global route,
-       60.5% with the partitions
-   * - Second revision (estimate)
+     - 23.0% of the area outside the column at the floorplan, 24.4% after
+       routing, 59.9% with the partitions
+   * - Second revision
      - 207 x 377 um, partitions 180 x 40.9 um, 64.3%
-     - 313.254 x 353.72 um, partitions 166.806 x 38.07 um, about 65.5%
+     - 245.484 x 451.170 um, partitions 166.806 x 37.800 um at 65.94%
+       (run 014)
 
 The partition's core is 165.726 x 41.310 = 6,846 um², of which the two macros
 take 562 um², which leaves 6,284 um². At 58% that holds about 3,645 um² of
 cells and taps, with every flop counted as its scan twin, since scan insertion
-follows the floorplan. The die is 112.320 + 166.806 + 34.128 = 313.254 um
-wide. Its height is the south strip, seven pitches, one partition and the north
-strip, 4.32 + 7 x 47.52 + 42.39 + 5.13 = 384.48 um.
+follows the floorplan.
 
-Partition origins lie on a grid of 1.728 x 2.16 um, which keeps them on the
-rows and on the M4 tracks of their pins. The pitch is therefore a multiple of
-2.16 um. The west spine is set by the merge-control block and the east spine
-by the staging buffers and the arbiter (section Floorplan).
+The die keeps the area of the outline frozen at RTL freeze. Its height is the
+square root of twice that area rounded down to the row grid, 490.590 um, and its
+width the area over the height rounded down to the site grid, 245.484 um. The
+column of seven pitches and one partition, 7 x 47.52 + 42.39 = 375.03 um, ends
+5.40 um below the north edge, with its origin on the partitions' grid of
+1.728 x 2.16 um, at 110.16 um. The merge control takes the 105.03 um below the
+column less one channel, and its width, 154.224 um, is its cell area at 50%
+over that height. The east spine is the staging buffers' area at 60% over half
+the column's height, and the west spine takes the rest of the width.
 
-The top holds 116,649 cells after the repair of the routed layout, 31,037 of
-them buffers, with 16,037 um² of cell area. SLVT cells are 24.6% of the top's
-cells. Global route leaves 160 edges above the router's reserve, none short of
-tracks, with a peak of 119% and 1.7% of the die above 100%. Detailed route
-takes 132 s and leaves no violation. After one repair stage setup is at
--14.0 ps (TNS -0.55 ns) at the slow corner, and hold at +11.3 ps slow and
-+4.7 ps fast, with no DRC marker. The failing paths run from the record queue
-heads in the merge control into the arrival and release queues and end at
-clock-gate enables. These top figures come from a build of the committed
-scripts, and sign-off has not been run on the top. The ``clk`` tree reaches
-the registers in 293 to 387 ps at the slow corner, a skew of 94 ps with the
-banks included, and the ``axi_clk`` tree in 243 to 281 ps.
+The top holds 107,757 cells after the ECO stage, 25,699 of them buffers, with
+15,272 um² of cell area, and 15.1% of the top's cells are SLVT. Global route
+leaves one edge above the router's reserve, none short of tracks. Detailed
+route leaves no violation, and one round of the ECO stage takes setup at the
+slow corner from -29.5 to +8.1 ps, with hold at +21.8 ps slow and +6.9 ps fast.
+The ``clk`` tree reaches the top's registers in 491 to 539 ps at the slow
+corner, and the ``axi_clk`` tree in 261 to 262 ps.
 
-The second revision is estimated from these figures. The die keeps its width,
-because the east and south pins may not move, and gives up 30.76 um at the
-north, which leaves 353.72 um. With the south and north strips kept, the
-partitions and channels have 344.27 um. The tallest partition that fits, with
-its pitch on the 2.16 um grid and the channel kept at 5.13 um, is
-166.806 x 38.07 um, with a core of 165.726 x 36.99 um, on a 43.20 um pitch. The
-column then takes 340.47 um. That core still holds the two macros with their
-halos, which need 35.76 um. The same cells then fill
-3,645 / (165.726 x 36.99 - 562) = 65.5% of the core at placement. The limit of
-66% leaves half a point in hand, and the base revision may start at no more
-than about 58.5%. The top's cells keep their area while the core outside the
-partitions shrinks from about 63,900 um² to about 60,000 um², which raises the
-top's utilization after global route from 25.5% to about 27%. The merge-control
-block and the staging buffers lie wholly below the new north edge, and the
-register block moves with it.
+The second revision keeps the width and takes 92% of the height on the row
+grid, 451.170 um, so 39.42 um go to the north. The column keeps its origin, and
+partitions of 166.806 x 37.800 um on a 43.20 um pitch (5.40 um channels) end
+0.81 um below the new north edge. That is the lowest partition on the row grid
+that holds the two macros with their halos, 35.76 um of core, and the same
+cells fill 65.94% of its core at placement against the limit of 66%. Every
+west, east and south pin keeps its place below the pin line (section
+Floorplan), and the north pins move 39.42 um south (run 014).
 
-In the second revision bank L lies 4.32 L um further south, and the pins of
-each lane stay where they are. The pins of lane 7, which end at 351.04 um,
-then reach about 6 um above bank 7's north edge at 344.79 um, a few micrometres
-of extra wire in the spine. The lower lanes' pins move less against their
-banks. The fill pins on the south edge and the reinsertion pins at 167 to
-217 um on the east edge lie below both revisions' 92% line.
+The staging part of the east spine, 35.478 x 187.65 um, holds the 6,144
+staging flops (8 banks x 6 entries x 128 bits), which take about 2,210 um² as
+scan flops of 0.36 um², and the arbiter's comparators and multiplexers beside
+them.
 
-The staging part of the east spine, 34.128 x 187.92 = 6,413 um², holds the
-6,144 staging flops (8 banks x 6 entries x 128 bits), which take about
-2,210 um² as scan flops of 0.36 um², and the arbiter's comparators and
-multiplexers beside them.
 
 Latency
 ~~~~~~~
