@@ -1,6 +1,6 @@
 MODEL_SOURCE := $(dir $(lastword $(MAKEFILE_LIST)))
 MODEL_BUILD ?= /var/cache/wib/model
-MODEL_NAMES := wib_messages wib_pipeline wib_pipeline_merges
+MODEL_NAMES := wib_messages wib_pipeline wib_pipeline_merges wib_backlog
 
 .PHONY: model $(MODEL_NAMES:%=model-%)
 
@@ -29,16 +29,18 @@ $(MODEL_NAMES:%=model-%): model-%:
 	fi; \
 	echo "$*: $$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$*.log | tr -s ' \t' ' '), $$(( $$(date +%s) - start )) s wall"
 
-# planted faults: each planted copy of the pipeline model must stop on an error, not on the time limit;
-# faults 4 and 7 need the merge run
+# planted faults: each planted copy of a model must stop on an error, not on the time limit;
+# faults 4 and 7 of the pipeline model need the merge run
 PIPELINE_FAULTS := 1 2 3 5 6 8 9 10 11 12
 MERGE_FAULTS := 4 7
+BACKLOG_FAULTS := 3
 
-# $(call plant,NAME,SED_ARGS): check a copy of the pipeline model edited by sed
+# $(call plant,NAME,SED_ARGS[,MODEL]): check a copy of a model, by default the pipeline model, edited by sed
 define plant
 name=$(MODEL_BUILD)/faults/$(1); \
-sed $(2) $(MODEL_SOURCE)wib_pipeline.m > $$name.m; \
-cmp -s $$name.m $(MODEL_SOURCE)wib_pipeline.m && { echo "$(1): not planted"; exit 1; }; \
+source=$(MODEL_SOURCE)$(or $(3),wib_pipeline).m; \
+sed $(2) $$source > $$name.m; \
+cmp -s $$name.m $$source && { echo "$(1): not planted"; exit 1; }; \
 rumur --threads 4 --deadlock-detection stuttering --output $$name.c $$name.m > /dev/null && \
 cc -O2 -mcx16 -pthread -o $$name $$name.c || exit 1; \
 status=0; timeout 300 $$name > $$name.log 2>&1 || status=$$?; \
@@ -59,5 +61,8 @@ model-faults:
 	done; \
 	for n in $(MERGE_FAULTS); do \
 	  $(call plant,fault_$$n,$(MERGE_RUN) -e "s/^  fault: 0;/  fault: $$n;/"); \
+	done; \
+	for n in $(BACKLOG_FAULTS); do \
+	  $(call plant,backlog_fault_$$n,-e "s/^  fault: 0;/  fault: $$n;/",wib_backlog); \
 	done; \
 	exit $$missed
