@@ -1494,7 +1494,8 @@ the banks. The pipeline model covers the merge control of the final RTL and the
 bank pipeline cycle by cycle. It runs twice, as a main run and as a merge run
 with a fourth micro-op for the cycles around a merge, which ``make model``
 makes from the same source. Each run is at the smallest size at which requests
-collide. ``make model`` runs all three, compiles included. The figures below
+collide. ``make model`` runs all three, compiles included, and the backlog
+model of the planned rules below. The figures below
 were taken on a shared machine, those of the message model on 4 threads and
 those of the pipeline model on 3 threads.
 
@@ -1655,6 +1656,80 @@ slot, while the late park is still deferred. The empty groups that open for the
 late park must count off the empty cycles queued before that fill, because only
 the fill can return a slot. The case is listed in Corbelo-WIB design review
 as MC-9.
+
+Planned decision rules, not yet in the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The backlog cases of section Backlog are to be fixed by three rules, which the
+backlog model checks and which the frozen RTL does not yet have.
+
+- A park that needs a slot in a step that has no ready slot at all, or a late
+  park that finds no room left in the late queue, is deferred as a late park
+  without a slot is. No step then waits on a release, so none waits on port
+  credit.
+- In the step that decides the merge of an arrival, every further park of the
+  arrival with two different unfilled fields is deferred to a later group.
+  Each later group decides one merge, so a park that needs a merge costs about
+  three decision cycles once, instead of a step and two waiting cycles in
+  every group.
+- Every ``park<L>_ready`` is held low while the hold count reaches the hold
+  level. The count is the number of queue entries and gaps plus the weight of
+  every undecided record, 2 for a record on one miss, a late or a killed park,
+  and 5 for a record on two different misses.
+
+The queue grows only in a cycle in which the decision opens no group from it: a
+step that is not its group's last, a cycle after a merge without parks, or an
+empty group that counts off a gap. With the rules above each such cycle is owed
+by one undecided record or gap. A record on one miss owes at most one step for
+ready slots used by earlier lanes and one for the refresh of its head lookup. A
+record on two misses owes its own step, the step that resumes the lanes after
+it, the cycle after a merge without parks and two cycles of its second lookup.
+The hold count therefore grows only by accepted parks. Parks of three cycles
+are not yet in it when ready falls (the cycle in which the record reaches the
+merge control, the behind register and the ready register), at most 3 x 8 x 5
+= 120. The queue needs ``H`` + 120 entries for a hold level ``H``. A burst of
+one-miss parks on every lane keeps about two cycles of records undecided,
+about 32 of weight, so ``H`` = 40 keeps the burst of eight parks a cycle free
+of holds, and the queue needs 160 entries of 27 bits, against 32 today. These
+figures are derived and not yet run in the bench, and the lookup terms are not
+in the model.
+
+The cost in park throughput falls on parks on two misses. A further park that
+needs a merge waits for the next group, which it would reach three cycles later
+under the frozen rules as well. The hold limits parks on two misses on every
+lane to about what the decision takes, one such park a step, where the frozen
+RTL takes eight a cycle and then loses a fill. A deferred park is decided in a
+later group after its slot or its late-queue room has returned, and the parks
+of the other lanes behind it go on meanwhile.
+
+The backlog model checks the decision of the merge control with 2 lanes, 2
+miss IDs, 2 slots, 3 micro-ops, record queues of 1, a late queue of 1, walk
+lists of 1, an arrival queue of 8 and a hold level of 3 with weights 1 and 3.
+Fills of either ID come in any cycle, also of IDs that no park waits on, and
+walks finish only in cycles in which the ports give credit, which they may
+withhold for any time. A fill at a full arrival queue is an error. It checks
+that every parked micro-op lies in the slot of each miss it still waits on,
+that no micro-op is released before its misses have filled, the counts, and
+that no slot or walk credit is lost. From every state it drains the block with
+port credit and no parks within 40 cycles. On 4 threads it explored 889,798
+states in 110 s with no error, and no state reached the depth of 8.
+
+The model leaves out the banks, the command pipe and the chains, which the
+pipeline model covers, and the head lookups and their refresh, so its weights
+are 1 and 3. It has no gaps, no killed parks, one walk credit a bank, and a
+slot that returns is ready two cycles after its release or merge. With 2 miss
+IDs and 3 micro-ops it reaches no second merge in one arrival, so the deferral
+of further parks with a merge is written but not reached. For the same reason
+a step that waits for a slot (BF-4) is not reached, since it needs a fourth
+micro-op, and a hold on queue entries alone (BF-2) does not overflow, since
+record queues of one entry bound the records in decision.
+
+Planted in the backlog model by ``make model-faults``, a late park that waits
+for room in the late queue, as in the frozen RTL, overflows the arrival queue
+while the ports hold no credit (BF-4). The other planted rules of the frozen
+RTL, a step that waits for a slot and a hold on queue entries alone, were run
+and not caught at this size, and the frozen merge rule and a hold that weighs
+records on two misses as 1 were not run.
 
 The models found three counterexamples, A to C, which are listed with their
 rules and tests in Corbelo-WIB design review, section Protocol models. Writing
