@@ -481,16 +481,14 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        arrivals wait, and fills cannot be held back, so the fills fill the
        32-entry arrival queue while the parks are still in decision.
      - Serious
-     - None in the frozen RTL. The queue fills while the fills still arrive,
-       and the overflow assertion of the arrival queue fails. A hold on the
-       entries and the records that they hold leaves out the records already
-       in decision, up to six a lane, each of which can take a step of its
-       own, so a hold must count every undecided record. BF-3 and BF-4
-       overflow the queue with parks that are already accepted, so no hold
-       of the lanes bounds the queue alone, and a deeper queue needs the same
-       bound on the decision time. The decision must first be bounded for
-       each accepted park (BF-3, BF-4), and the hold and the depth then
-       follow from that bound.
+     - Planned, backlog model. The lanes are held on the queue entries and
+       gaps plus every undecided record, weighted 2, or 5 on two misses, and
+       the queue is sized 160 for a hold level of 40 (Corbelo-WIB
+       specification, section Planned decision rules, not yet in the RTL).
+       The model passes at its size with no state at its queue depth. A hold
+       on queue entries alone does not overflow there, because its record
+       queues of one entry bound the records in decision, so the model does
+       not show this case. Not in the RTL.
      - review run, test "backlog parks on two misses on every lane, then two
        fills every cycle", failing on the RTL and listed as open
    * - BF-3
@@ -504,9 +502,12 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        that decision adds an entry to the arrival queue. No park is accepted
        after the burst, so the lanes' ready plays no part.
      - Serious
-     - None in the frozen RTL. The further parks that need a merge could be
-       deferred together in the merge's own step, which leaves about three
-       cycles for each such park (the merge and the two cycles after it).
+     - Planned, backlog model. In the step of the merge every further park
+       of the arrival on two misses is deferred to a later group, so each
+       costs about three decision cycles once. The model passes with the
+       rule, but with 2 miss IDs it reaches no second merge in one arrival,
+       so neither the rule nor the frozen merge rule is exercised there. Not
+       in the RTL.
      - review run, test "merge burst eight parks that each need a merge,
        then two fills every cycle", failing on the RTL (the overflow
        assertion fails while the fills still arrive) and listed as open.
@@ -523,9 +524,13 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        any arrival queue overflows, though the interface states that
        nothing is lost while the ports hold no credit.
      - Serious
-     - None in the frozen RTL. A park that needs a slot when the step has
-       none at all, or room in a full late queue, could be deferred as a
-       late park without a slot is (MC-9), so that no step waits on port
-       credit. That changes the park rules and needs the pipeline model.
-     - Found by reasoning on the RTL. No test presents it yet
+     - Planned, backlog model. A park that needs a slot when the step has
+       none at all, or a late park that finds the late queue full, is
+       deferred as in MC-9, so no step waits on port credit. The model, with
+       ports that may withhold credit for any time, passes with the rule, and
+       the late-queue wait of the frozen RTL, planted by ``make
+       model-faults``, overflows its arrival queue. The slot wait needs a
+       fourth micro-op and is not reached. Not in the RTL.
+     - Found by reasoning on the RTL. No bench test presents it yet.
+       Backlog model, planted late-queue wait
 
