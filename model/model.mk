@@ -1,5 +1,5 @@
 MODEL_SOURCE := $(dir $(lastword $(MAKEFILE_LIST)))
-MODEL_BUILD ?= /var/cache/wib/model
+MODEL_BUILD ?= $(BUILD)/model
 MODEL_NAMES := wib_messages wib_pipeline wib_pipeline_merges wib_backlog
 
 .PHONY: model $(MODEL_NAMES:%=model-%)
