@@ -43,6 +43,8 @@ step pin-compare-bad make pin-compare-bad
 # reset and scan checks of the project's own, each with its bad case
 step xprop make check-xprop
 step scan-bank make check-scan-bank
-step checks-bad make checks-bad
+# the bad case of unexplained drivers in flat timing edits a sign-off extraction, which CI does not
+# make, so it runs with make checks-bad under make signoff alone
+step checks-bad make check-scan-bad check-xprop-bad check-slvt-bad check-clock-bad check-flat-missing
 
 finish
