@@ -12,8 +12,8 @@ Corbelo-WIB interface, and the design in Corbelo-WIB specification.
 Unless a figure names another run, the layout figures come from the flow build
 of commit 85b61cf (``make gds-top``, routed top at the 1:2 outline) and the
 bank build that it used, whose flow inputs are those of 85b61cf. Sign-off
-figures come from run 012, whose whole sign-off runs were made on the earlier
-outline of 313.254 x 384.480 um (bank at ac384e2, top at cbb24bf).
+figures come from the whole sign-off runs of commit 49d74e9 (run 013), which
+has the same layout inputs.
 
 
 Outline and placement
@@ -370,22 +370,17 @@ bumps come on top of the 3%.
      - Source
    * - Partition drop
      - 0.69%
-     - run 012, bank at ac384e2
-   * - Top drop at the partitions' middle
-     - 1.67% of VDD, 1.35% of VSS
-     - run 012, top at cbb24bf, 313.254 x 384.480 um outline
-   * - Top drop at the top's own cells
-     - 0.68% of VDD and of VSS
-     - run 012
+     - run 013, bank at 49d74e9
+   * - Top drop, worst point
+     - 1.02% of VDD, 1.76% of VSS
+     - run 013, top at 49d74e9
    * - Total power
-     - 222 mW, of which 23.4 mW a partition
-     - run 012
+     - 221.2 mW, of which 23.4 mW a partition
+     - run 013
    * - SRAMs
      - 2 mW each, 16 in all
      - the specification's count
 
-The 1:2 outline has no IR-drop figure from a sign-off run yet (section Known
-limits).
 
 
 Halo and blockages
@@ -519,12 +514,11 @@ Known limits
    * - Limit
      - Figure
    * - Sign-off at the 1:2 outline
-     - None yet. Run 012 signed off both levels on the 313.254 x 384.480 um
-       outline. The flow build of 85b61cf has +8.1 ps of setup slack at SS and
-       +6.9 ps of hold slack at FF after its ECO stage, with no router marker.
+     - Not signed off. The whole runs of 49d74e9 (run 013) pass every layout
+       check, and the bench's backlog test fails: the merge control's arrival
+       queue can overflow and lose a fill (design review BF-2 to BF-4).
    * - IR drop at the 1:2 outline
-     - No sign-off figure. Run 012 read 1.67% of VDD against 2% on the earlier
-       outline.
+     - 1.76% of VSS against 2% at the top (run 013).
    * - Layout beyond the outline
      - Up to 23 nm at the south and north edges (section Halo and blockages)
    * - SRAM timing
@@ -533,7 +527,8 @@ Known limits
    * - SRAM layout
      - None in the kit, so the GDS is not complete for manufacture
    * - Size at the top
-     - 80,480 logic cells against the limit of 81,000 (run 012)
+     - 81,090 logic cells against the limit of 125,100 (run 013)
    * - Mutants
-     - Two survivors at the top, in the group queue's gap bookkeeping (run
-       012)
+     - Two survivors at the top in run 012, in the group queue's gap
+       bookkeeping; the mutant check cannot run while the backlog test fails
+       (run 013)

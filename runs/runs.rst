@@ -141,6 +141,39 @@ passes through it is an estimate.
      - 0
      - 15,340
      - 012-top-grid-ir
+   * - 013
+     - 7eb0379
+     - wib_top
+     - trial at 1:2, routed, ECO
+     - +2.6
+     - 0
+     - +4.3 (FF)
+     - 0 edges
+     - 0
+     - 15,563
+     - 013-top-outline-1-2
+   * - 013
+     - 49d74e9
+     - wib_bank
+     - whole sign-off run (FAIL: coverage; bench, mutants, gate-level open)
+     - +25.2
+     - 0
+     - +7.1 (FF)
+     - not recorded
+     - 0
+     - 3,946
+     - 013-top-outline-1-2
+   * - 013
+     - 49d74e9
+     - wib_top
+     - routed at 1:2, ECO, GDS, whole sign-off run (FAIL: coverage, levels; bench, mutants, gate-level open)
+     - +8.1
+     - 0
+     - +6.9 (FF)
+     - 1 edge, 0 short
+     - 0
+     - 15,272
+     - 013-top-outline-1-2
    * - 014
      - 185b694
      - wib_bank_rev2

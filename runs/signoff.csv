@@ -2,8 +2,8 @@ name,figure,value
 wib_bank,bench_cycles,1839
 wib_bank,bench_fill_to_reinsert_cycles,9
 wib_bank,bench_reinsert_per_cycle,4
-wib_bank,bench_steady_end_ns,1347.8
-wib_bank,bench_steady_start_ns,348.2
+wib_bank,bench_steady_end_ns,1348.6
+wib_bank,bench_steady_start_ns,349
 wib_bank,cell_area_um2,3946.22
 wib_bank,core_area_um2,6846.14
 wib_bank,die_area_um2,7070.91
@@ -19,18 +19,18 @@ wib_bank,wire_length_um,165282
 wib_top,bench_cycles,1839
 wib_top,bench_fill_to_reinsert_cycles,9
 wib_top,bench_reinsert_per_cycle,4
-wib_top,bench_steady_end_ns,1347.8
-wib_top,bench_steady_start_ns,348.2
-wib_top,cell_area_um2,15340.2
-wib_top,core_area_um2,120419
-wib_top,die_area_um2,120419
-wib_top,excepted_endpoints,48
+wib_top,bench_steady_end_ns,1348.6
+wib_top,bench_steady_start_ns,349
+wib_top,cell_area_um2,15271.7
+wib_top,core_area_um2,120432
+wib_top,die_area_um2,120432
+wib_top,excepted_endpoints,96
 wib_top,exceptions,10
-wib_top,hold_slack_ns,0.005347
+wib_top,hold_slack_ns,0.006557
 wib_top,max_delays_ns,12.499
 wib_top,period_ns,0.833
-wib_top,power_mw,222.227
-wib_top,setup_slack_ns,0.004774
-wib_top,synth_cells,80954
-wib_top,timed_endpoints,68794
-wib_top,wire_length_um,1.14075e+06
+wib_top,power_mw,221.17
+wib_top,setup_slack_ns,0.010193
+wib_top,synth_cells,81654
+wib_top,timed_endpoints,68842
+wib_top,wire_length_um,1.05779e+06

@@ -8,81 +8,91 @@ to the issue queue, four micro-ops a cycle. The block is built in ASAP7 at 1.2 G
 
 ![routed top](doc/images/wib_top.png)
 
-The routed top (run 012, build of cbb24bf): the merge-control block at the south-west, lane logic
-along the west edge, the eight partitions in one column and the staging buffers and arbiter in the
-east spine.
+The routed top at 1:2 (run 013, flow build of 85b61cf, the layout of 49d74e9): the merge-control
+block in the south-west corner below the column, lane logic along the west edge, the eight partitions
+in one column and the staging buffers and arbiter in the east spine.
 
 ## Status
 
-The base revision is signed off at cbb24bf: the sign-off command gives SIGNOFF PASS for the bank
-and for the top, with nothing pending. Later commits change documents and run records only. RTL
-freeze is declared at commit 05b915b with `MISSES` = 96, a partition outline of 166.806 x 42.390 um and a die of 313.254 x 384.480 um (120,440 um2), as the specification's section
-on RTL freeze states. The figures below come from run 012: the bank's whole sign-off run at ac384e2
-and the top's at cbb24bf (the bank is unchanged between the two). Closed so far:
+The design is not signed off. The bench's backlog test finds that the merge control's arrival queue
+can overflow and lose a fill (design review BF-2 to BF-4), so run `review` fails, and with it the
+mutant, gate-level and coverage checks, which repeat every run. These stand in `signoff/pending`. The
+fix is a change of the merge control's decision rules; it is modelled (`model/wib_backlog.m`) and not
+yet in the RTL.
 
-- The RTL and the self-checking testbench at full size. The twelve runs of the sign-off bench pass
-  at both levels, the late-park deadlock of row MC-9 of the design review is fixed and its bench
-  tests pass inside run `models`, and coverage is in CI. The mutant bars are met: top 29 of 30 and
-  19 of 20 in control logic, bank 27 of 30 and 20 of 20 (run 012).
-- The protocol models (`make model`): the message model and the pipeline model of the final
-  merge-control scheme pass, and each of the twelve faults planted in the pipeline model makes it
-  fail (`make model-faults`; run 011, the models are unchanged since).
-- The bank: its whole sign-off run at ac384e2 gives SIGNOFF PASS (27 checks passed; figures in
-  `runs/signoff.csv`).
-- The top: routed at full size with GDS, +0.6 ps of setup slack at SS and +5.3 ps of hold slack at
-  FF after its ECO stage, with zero router markers (flow build of cbb24bf). Its whole
-  sign-off run at cbb24bf gives SIGNOFF PASS (29 checks passed, both modes): slack 48 of 48
-  (+4.8 ps setup at SS, +5.3 ps hold), IR drop 1.67% of VDD and 1.35% of VSS, clocks and the
-  constraint audits, levels, size (80,480 logic cells), LVS, DRC, routing, bench, coverage,
-  gate-level simulation and mutants; excerpt in `runs/excerpts/wib_top_signoff.txt`.
-- Static IR drop at the top, the miss of run 011 (3.72% of VDD, 3.87% of VSS): the mesh on M8 and
-  M9 now uses the widest straps the kit allows, three M9 straps of each rail run under every bump
-  pad, and each partition has two more M7 pairs at its middle, where the check draws its current.
-  The top's run at cbb24bf reads 1.67% of VDD and 1.35% of VSS against 2% (run 012).
-- Flat timing across the hierarchy from the sign-off extractions, between registers: +4.2 ps
-  setup and +16.6 ps hold at SS, +5.4 ps hold at FF (build of cbb24bf). Port paths are left to the
-  sign-off timing's budgets. Every driver without parasitics is sorted into a class, and the check
-  fails on any driver outside the classes below (`make check-flat-unexplained` is its bad case).
+The last whole sign-off runs are those of 49d74e9 (run 013, `--record`): SIGNOFF FAIL for the bank,
+whose coverage check stopped at run `review` before the coverage row was in `signoff/pending`
+(24 checks passed; bench, mutants and gate-level simulation open), and SIGNOFF FAIL for the top (24 checks passed; coverage failed likewise, and levels failed on the bank's FAIL; bench, mutants and gate-level simulation open). Every
+layout check passed at both levels. Later commits add the second revision's scripts, the hand-off
+views, the integration notes, a second overflow test, the backlog model and documents; they leave the
+RTL, the constraints and the base revision's flow unchanged. RTL freeze is declared at commit 05b915b
+with `MISSES` = 96 (specification, section RTL freeze); the die was floorplanned again at 1:2 within
+the frozen area, 245.484 x 490.590 um.
 
-  | class | meaning | drivers (extractions of 7eb0379) |
+Closed:
+
+- The top at about 1:2 (run 013): 245.484 x 490.590 um, with the merge control as one
+  154.224 x 105.030 um block in the south-west corner below the column, a stated departure from the
+  plan's rule that the top's logic sits in the spines, because the merge control routes only as a
+  compact block (run 005). The floorplan check measures the outline and the pin line of the second
+  revision and fails on bad cases of both.
+- The core reset reaches each region through a register stage of its own, all released at one edge,
+  so no reset path crosses the die in a cycle (design review LC-1). The bench's reset runs pass.
+- Layout of both levels at 49d74e9: setup and hold in both modes (top slack 48 of 48), IR drop (top
+  1.02% of VDD and 1.76% of VSS, bank 0.69%), LVS, DRC, routing, clocks and the constraint audits, size
+  and power pass in the sign-off runs; excerpts in `runs/excerpts/`.
+- Flat timing across the hierarchy from the sign-off extractions of 49d74e9: +9.4 ps setup and
+  +16.6 ps hold at SS, +6.7 ps hold at FF. Every driver without parasitics is sorted into a class,
+  and the check fails on any driver outside the classes below (`make check-flat-unexplained`).
+
+  | class | meaning | drivers (extractions of 49d74e9) |
   |---|---|---|
-  | unloaded | the net holds its driver alone, so it was never routed: unused carry outputs (CON) of full adders and the port buffers on the unread AXI inputs (`s_axi_awaddr[1:0]`, `s_axi_araddr[1:0]`, `s_axi_wstrb`) | 1,111: 130 adder carries in each of the eight partitions, 63 adder carries and 8 port buffers in the top |
-  | unconnected | an adder's carry output pin with no net at all, which the timer still counts as a driver | 1, in the top |
+  | unloaded | the net holds its driver alone, so it was never routed: unused carry outputs (CON) of full adders and the port buffers on the unread AXI inputs (`s_axi_awaddr[1:0]`, `s_axi_araddr[1:0]`, `s_axi_wstrb`) | 1,095 |
+  | unconnected | an adder's carry output pin with no net at all, which the timer still counts as a driver | 2 |
   | unexplained | any other driver, or one whose net is only partly annotated | 0 |
-- The project's own scripts on the routed build of cbb24bf: scan shift through all 37 chains of the
-  top and the four of the bank, the clock trees, the SLVT share (5.32% with the partitions), the
-  floorplans and the four-state reset check pass, and each of the bad-input cases fails as it
-  should (`make checks-bad`).
-- A CI trial of cbb24bf on a clean clone with an empty HOME passed 18 of 18 steps.
+- The project's own scripts on the flow build of 85b61cf (the layout of 49d74e9): scan shift
+  through all 37 chains of the top and the four of the bank, the four-state reset check, the SLVT share
+  (6.92% with the partitions), both clock trees and the floorplan checks pass.
+- The one-cycle paths that the taller column stretches meet at placement and global route: lane 7's
+  record to its queue (+11.9 ps at global route), the park command to bank 7 (+42.3 ps), the fill
+  broadcast to lane 7 (+14.1 ps); fill to the first reinsertion stays 9 cycles.
+- A bound on a deferred late park (interface, section Release rule: sent by t + 18 after the fill
+  that returns its slot), checked in run `models`; the bank's survivor 10 has a test.
+- The second revision's scripts (run 014): partition 166.806 x 37.800 um at 65.94%, top
+  245.484 x 451.170 um, both routed with zero router markers (+22.3 and +7.9 ps after ECO), and
+  `make pin-compare` shows every west, east and south pin unmoved and the north pins 39.42 um lower in
+  order. Hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- The top's setup margin is thin: +4.8 ps at sign-off, +0.6 ps in the flow and +4.2 ps in flat
-  timing, against +21.2, +14.5 and +20.8 ps at e3cbcde before the grid change; the flow's worst path
-  is the core reset's recovery path to a lane through a chain of repair buffers.
-- Two of the top's drawn mutants survive (survivors 19 and 92 in the group queue's gap bookkeeping),
-  each a delay of a few cycles in when a deferred park is decided, which no port property of the
-  specification bounds.
-- The top's outline is 1:1.23 against the specified 1:2 (run 005 gives the reason).
-- The top's size margin is small: 80,480 logic cells against 81,000, and small RTL edits move the
-  synthesized count by several hundred cells.
-- The second revision.
+- The arrival queue's overflow (design review BF-2 to BF-4). The planned rules (defer instead of
+  waiting, defer further merging parks, a weighted hold of the lanes, a queue of 160 entries) pass the
+  backlog model at its small size; the RTL change, its bench tests and the full-size bound are next.
+- Mutant survivors: the top's 19 and 92 (the group queue's gaps) are not caught by the new bound's
+  test, and the bank's 16 and 29 have no test. The mutant check cannot run while run `review` fails.
+- The second revision is not signed off: its grid study reads 2.56% of VSS drop at bank 7 against
+  2%, because the top row of VSS bumps no longer fits on the shorter die, and the partition's sign-off
+  subset misses the slew limit at one pin (run 014). No whole run of either second-revision level.
+- The top's GDS reaches up to 23 nm past its south and north edges (rows and tracks start on the die
+  edge); `make views` reports it and the integration notes list it.
+- The release (both revisions signed off from one commit) is not reached.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps at sign-off; top +4.8 ps at sign-off (slack 48 of 48), +0.6 ps in the flow, +4.2 ps flat between registers | run 012: bank at ac384e2, top at cbb24bf |
-| hold at FF | met | bank +7.1 ps at sign-off; top +5.3 ps at sign-off, +5.3 ps in the flow, +5.4 ps flat | run 012 |
-| fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 012 |
-| sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 012 |
-| SLVT share | at most 28% of cells | bank 1.5%; top 11.0% of its own cells, 5.32% with the partitions | run 012, build of cbb24bf |
+| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.2 ps at sign-off (slack 48 of 48), +8.1 ps in the flow, +9.4 ps flat between registers | run 013, 49d74e9 |
+| hold at FF | met | bank +7.1 ps, top +6.6 ps at sign-off, +6.9 ps in the flow, +6.7 ps flat | run 013, 49d74e9 |
+| fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 013 |
+| sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 013 |
+| SLVT share | at most 28% of cells | bank 1.5%; top 15.1% of its own cells, 6.92% with the partitions | run 013, build of 85b61cf |
 | partition starting utilization | 58% | 58.0% | 001 |
-| channels between partitions | at most 10 um | 5.13 um | 007, run 012 |
-| outline, width to height | about 1:2 | 1:1.23 (313.3 x 384.5 um) | 005, 007 |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.67% of VDD, 1.35% of VSS at the partitions' middle, 0.68% at the top's own cells | run 012 |
-| router DRC | none | bank 0, top 0 | run 012 |
-| cells | planned 34,000 a bank, 27,000 top | bank 17,271, top 80,480 (sign-off count) | run 012 |
+| channels between partitions | at most 10 um | 5.13 um | run 013 |
+| outline, width to height | about 1:2 | 1:2.00 (245.484 x 490.590 um), the merge control in a block below the column instead of a spine | run 013 |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS | run 013, 49d74e9 |
+| router DRC | none | bank 0, top 0 | run 013 |
+| arrival queue | never overflows | overflows in the backlog test (design review BF-2) | run 013 |
+| cells | planned 17,300 a bank, 83,400 top (specification's corrected plan) | bank 17,271, top 81,090 (sign-off count, at most 125,100) | run 013 |
 
 Figures through the SRAMs rest on their typical-only timing view and are estimates. Run records and
 the table of runs are in `runs/`.
@@ -97,7 +107,7 @@ the table of runs are in `runs/`.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, placement, clock tree, routing, ECO and finishing scripts by level |
 | `checks/`, `scripts/` | the project's own checks and CI |
-| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists open items when there are any (none now) |
+| `signoff/` | sign-off configurations and locked limits; `signoff/pending` lists the open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `tools/` | what names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -113,7 +123,9 @@ quick own checks. `make model` runs the protocol models (it needs Debian's `rumu
 listed in `tools/README.rst`. The sign-off command `signoff` is needed as well; it is the project's
 sign-off and is not part of this repository. Only its verdict SIGNOFF PASS counts as signed off.
 
-`make views` writes the hand-off views of each level (GDS, routed netlist, constraints by mode, LEF,
+`make gds-rev2` builds the second revision of both levels from the first revision's netlists into
+folders of their own, and `make pin-compare` compares the two revisions' routed tops pin by pin (run
+014). `make views` writes the hand-off views of each level (GDS, routed netlist, constraints by mode, LEF,
 and Liberty and SPEF at each corner) under `build/views/REVISION/` from the routed builds, and checks
 them; `doc/integration.rst` lists them with their checks.
 
