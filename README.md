@@ -77,6 +77,9 @@ Open:
   edge); `make views` reports it and the integration notes list it.
 - The release (both revisions signed off from one commit) is not reached.
 
+A CI trial of 45a24cd on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in about
+75 minutes; the commits after it change documents and run records only.
+
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
