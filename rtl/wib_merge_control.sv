@@ -56,6 +56,12 @@ module wib_merge_control
   localparam int WRITES = LANES;
   localparam int CANDIDATES = 6;
 
+  // the lanes are held at HOLD_LEVEL; parks of four more cycles, up to five decision cycles each, may
+  // still arrive, so the arrival queue holds HOLD_LEVEL + 4 x 8 x 5 (specification, section Backlog)
+  localparam int HOLD_LEVEL = 40;
+  localparam int QUEUE_DEPTH = HOLD_LEVEL + 4 * LANES * 5;
+  localparam int HOLD_W = $clog2(9 * QUEUE_DEPTH + 2 * LANES * PARK_DEPTH * 5 + 1);
+
   // ones among the bits below a lane
   function automatic logic [AVAIL_W-1:0] count_below(input logic [LANES-1:0] bits, input int lane);
     logic [AVAIL_W-1:0] total;
@@ -138,7 +144,12 @@ module wib_merge_control
   logic [LANES-1:0]               queue_head_lanes;
   logic [1:0]                     queue_head_fill_valid;
   logic [1:0][MISS_W-1:0]         queue_head_fill_id;
-  logic                           queue_half_full;
+  logic [$clog2(QUEUE_DEPTH + 1)-1:0] queue_level;
+  logic [$clog2(8 * QUEUE_DEPTH + 1)-1:0] queue_last_gaps;
+  logic [2:0]                     last_gap_pending;
+  logic [LANES-1:0][2:0]          lane_records;
+  logic [LANES-1:0][2:0]          lane_heavy;
+  logic [HOLD_W-1:0]              hold_count;
   logic [1:0]                     arrive_fill_valid;
   logic                           arrive_busy;
 
@@ -231,8 +242,10 @@ module wib_merge_control
   logic [LANES-1:0]               handled;
   logic                           pair_in_step;
   logic                           pair_acts;
-  logic                           pair_deferred;
-  logic [LANES-1:0]               late_deferred;
+  logic [LANES-1:0]               needs_new;
+  logic [LANES-1:0]               late_short;
+  logic [LANES-1:0]               slot_deferred;
+  logic [LANES-1:0]               pair_later;
   logic [LANES-1:0]               deferred;
   logic                           merge_now;
   logic                           lane_final;
@@ -333,12 +346,14 @@ module wib_merge_control
       .head_waiting   (head_waiting[lane]),
       .head_slot      (head_slot[lane]),
       .head_known     (first_known[lane]),
-      .eligible_many  (eligible_many[lane])
+      .eligible_many  (eligible_many[lane]),
+      .records        (lane_records[lane]),
+      .heavy_records  (lane_heavy[lane])
     );
   end
 
   wib_group_queue #(
-    .DEPTH (32)
+    .DEPTH (QUEUE_DEPTH)
   ) u_group_queue (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -356,7 +371,8 @@ module wib_merge_control
     .head_lanes      (queue_head_lanes),
     .head_fill_valid (queue_head_fill_valid),
     .head_fill_id    (queue_head_fill_id),
-    .half_full       (queue_half_full)
+    .level           (queue_level),
+    .last_gaps       (queue_last_gaps)
   );
 
   wib_id_table #(
@@ -503,8 +519,9 @@ module wib_merge_control
       if (pair_step) begin
         early_block[j] = pending[j] && (!pair_lane[j] || merged_valid || !(&head_known[j]));
       end else begin
-        early_block[j] = pending[j] && (is_pair[j] || (is_late[j] && ({1'b0, late_before} >= late_room)) || (is_single[j] && !head_known[j][0]));
+        early_block[j] = pending[j] && (is_pair[j] || (is_single[j] && !head_known[j][0]));
       end
+      late_short[j] = is_late[j] && ({1'b0, late_before} >= late_room);
       candidate[j] = pending[j] && !is_killed[j];
     end
     for (int j = 0; j < LANES; j++) begin
@@ -825,11 +842,14 @@ module wib_merge_control
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
       needs_slot[j] = pending[j] && (is_late[j] || single_new[j] || (pair_lane[j] && pair_new));
-      // a late park that finds no ready slot at all waits at the head of its queue for a later group,
-      // because every slot may hold a waiting group whose fill comes behind it. No later late park of the
-      // step is pushed then either, which the late queue's packing by offered lanes needs.
-      late_deferred[j] = pending[j] && is_late[j] && !early_block[j] && (available == '0);
-      block[j] = early_block[j] || (needs_slot[j] && rank_short[j] && !late_deferred[j]);
+      needs_new[j] = pending[j] && (is_late[j] || (is_single[j] && !found_waiting[j]) || (pair_lane[j] && pair_new));
+      // a park that needs a slot when the step has no ready slot at all, or a late park without room in
+      // the late queue, waits at the head of its queue for a later group instead of stopping the step,
+      // because the slot or the room returns only with a release, and a release may wait on port credit
+      // while fills keep arriving. A later lane that names the same new miss goes with it. The late
+      // parks pushed in a step stay the first ones offered, as the late queue's packing needs.
+      slot_deferred[j] = !early_block[j] && ((needs_new[j] && (available == '0)) || (pending[j] && late_short[j]));
+      block[j] = early_block[j] || (needs_slot[j] && rank_short[j] && !slot_deferred[j]);
     end
     for (int j = 0; j < LANES; j++) begin
       logic stop;
@@ -840,11 +860,13 @@ module wib_merge_control
       in_step[j] = pending[j] && !stop;
     end
     pair_in_step = |(in_step & pair_lane);
-    pair_deferred = pair_in_step && pair_merge && group_merged;
-    merge_now = pair_in_step && pair_merge && !group_merged;
-    pair_acts = pair_in_step && !pair_deferred;
+    merge_now = pair_in_step && pair_merge;
+    pair_acts = pair_in_step;
+    // every further park on two misses of the group leaves it with the merge's step and is decided in a
+    // later group, which decides one merge in turn
+    pair_later = merge_now ? (pending & is_pair & ~pair_lane) : '0;
     for (int j = 0; j < LANES; j++) begin
-      deferred[j] = (pair_lane[j] && pair_deferred) || late_deferred[j];
+      deferred[j] = (in_step[j] && slot_deferred[j]) || pair_later[j];
       handled[j] = in_step[j] && !deferred[j];
     end
     lane_final = group_active && ((pending & ~in_step) == '0) && !merge_now;
@@ -1256,11 +1278,35 @@ module wib_merge_control
     end
   end
 
+  // hold count: arrivals waiting, the empty cycles recorded before them, and the weight of every queued
+  // record, 2 and 3 more for one on two misses. The records on the lane registers are left out, because
+  // their wires from the far lanes leave no time. The empty cycles are those of the last cycle, which
+  // grow by one a cycle at most, so the lanes are held one below the hold level.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_gap_pending <= '0;
+    end else begin
+      last_gap_pending <= gap_pending;
+    end
+  end
+
+  always_comb begin
+    logic [5:0] records;
+    logic [5:0] heavy;
+    records = '0;
+    heavy = '0;
+    for (int j = 0; j < LANES; j++) begin
+      records = records + 6'(lane_records[j]);
+      heavy = heavy + 6'(lane_heavy[j]);
+    end
+    hold_count = HOLD_W'(queue_level) + HOLD_W'(queue_last_gaps) + HOLD_W'(last_gap_pending) + HOLD_W'(2 * records) + HOLD_W'(3 * heavy);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       behind <= 1'b0;
     end else begin
-      behind <= queue_half_full;
+      behind <= hold_count >= HOLD_W'(HOLD_LEVEL - 1);
     end
   end
 
@@ -1299,7 +1345,7 @@ module wib_merge_control
         group_slot <= look_slot;
       end else begin
         group_merged <= group_merged || merge_now;
-        lane_done <= lane_done | in_step;
+        lane_done <= lane_done | in_step | pair_later;
         group_waiting <= group_waiting_now;
         group_slot <= group_slot_now;
       end
@@ -1325,6 +1371,9 @@ module wib_merge_control
       end
     end
   end
+
+  // one merge a group, since the further parks on two misses left with the merge's step
+  one_merge_a_group: assert property (@(posedge clk) disable iff (!rst_n) !merge_now || !group_merged);
 
   // guarantees to the banks
   merge_slots_differ: assert property (@(posedge clk) disable iff (!rst_n) !merge_valid || (merge_from != merge_to));

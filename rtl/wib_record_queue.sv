@@ -48,7 +48,11 @@ module wib_record_queue
   output logic                   head_waiting,
   output logic [SLOT_W-1:0]      head_slot,
   output logic                   head_known,
-  output logic                   eligible_many
+  output logic                   eligible_many,
+
+  // queued records, and those among them on two different unfilled misses
+  output logic [2:0]             records,
+  output logic [2:0]             heavy_records
 );
 
   localparam int DEPTH = PARK_DEPTH;
@@ -63,6 +67,9 @@ module wib_record_queue
   logic [DEPTH-1:0]             killed;
   logic [DEPTH-1:0][MISS_W-1:0] miss0;
   logic [DEPTH-1:0][MISS_W-1:0] miss1;
+  logic [DEPTH-1:0]             differ;
+  logic [DEPTH-1:0]             held;
+  logic [DEPTH-1:0]             heavy;
   logic [DEPTH-1:0]             unfilled0;
   logic [DEPTH-1:0]             unfilled1;
   logic [DEPTH-1:0]             tag;
@@ -150,7 +157,11 @@ module wib_record_queue
       unfilled0 <= '0;
       unfilled1 <= '0;
       tag <= '0;
+      held <= '0;
     end else begin
+      for (int k = 0; k < DEPTH; k++) begin
+        held[k] <= write[k] || (held[k] && !(pop && (read_index == INDEX_W'(k))));
+      end
       count <= count - LEVEL_W'(pop) + LEVEL_W'(in_valid);
       eligible <= eligible - LEVEL_W'(pop) + LEVEL_W'(open);
       if (pop) begin
@@ -184,17 +195,31 @@ module wib_record_queue
     logic              entry_killed;
     logic [MISS_W-1:0] entry_miss0;
     logic [MISS_W-1:0] entry_miss1;
+    logic              entry_differ;
 
     always_ff @(posedge entry_clk[k]) begin
       entry_killed <= in_killed;
       entry_miss0 <= in_miss0;
       entry_miss1 <= in_miss1;
+      entry_differ <= in_miss0 != in_miss1;
     end
 
     assign killed[k] = entry_killed;
     assign miss0[k] = entry_miss0;
     assign miss1[k] = entry_miss1;
+    assign differ[k] = entry_differ;
   end
+
+  // records on two misses, for the hold of the lanes
+  always_comb begin
+    heavy_records = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      heavy[k] = held[k] && !killed[k] && unfilled0[k] && unfilled1[k] && differ[k];
+      heavy_records = heavy_records + 3'(heavy[k]);
+    end
+  end
+
+  assign records = 3'(count);
 
   // head copy: the next record of the body, or the arriving one when the body holds no other
   assign from_body = count > LEVEL_W'(1);
@@ -248,6 +273,7 @@ module wib_record_queue
   record_queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !in_valid || (count < LEVEL_W'(DEPTH)) || pop);
   record_queue_pop_eligible: assert property (@(posedge clk) disable iff (!rst_n) !pop || (eligible != '0));
   record_queue_open_has_record: assert property (@(posedge clk) disable iff (!rst_n) (eligible - LEVEL_W'(pop) + LEVEL_W'(open)) <= (count - LEVEL_W'(pop) + LEVEL_W'(in_valid)));
+  record_queue_held: assert property (@(posedge clk) disable iff (!rst_n) $countones(held) == int'(count));
   record_queue_head_copy: assert property (@(posedge clk) disable iff (!rst_n) (count == '0) || ((head_miss0 == miss0[read_index]) && (head_miss1 == miss1[read_index]) && (head_unfilled0 == unfilled0[read_index]) && (head_unfilled1 == unfilled1[read_index])));
 
 endmodule
