@@ -448,7 +448,8 @@ Bench findings
 --------------
 
 Cases found while answering survivors of the mutant check and bounding the
-merge control's queues, after the freeze. The RTL is unchanged by them.
+merge control's queues, after the freeze. BF-2 to BF-4 changed the RTL at
+commit f26b31e, and BF-5 is that change's own review against the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -481,16 +482,13 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        arrivals wait, and fills cannot be held back, so the fills fill the
        32-entry arrival queue while the parks are still in decision.
      - Serious
-     - Planned, backlog model. The lanes are held on the queue entries and
-       gaps plus every undecided record, weighted 2, or 5 on two misses, and
-       the queue is sized 160 for a hold level of 40 (Corbelo-WIB
-       specification, section Planned decision rules, not yet in the RTL).
-       The model passes at its size with no state at its queue depth. A hold
-       on queue entries alone does not overflow there, because its record
-       queues of one entry bound the records in decision, so the model does
-       not show this case. Not in the RTL.
+     - Fixed in the RTL (f26b31e). The lanes are held on the queued
+       arrivals and recorded empty cycles plus 2 for every queued record and
+       3 more on two misses, at a hold level of 40, and the queue holds 200
+       (Corbelo-WIB specification, section Fill and merge control,
+       Backlog). The backlog model checks the rule at its small size.
      - review run, test "backlog parks on two misses on every lane, then two
-       fills every cycle", failing on the RTL and listed as open
+       fills every cycle": passes, at most 48 arrivals queued
    * - BF-3
      - P1 to P16 on miss 10 to 25 wait, each in a group of its own, two in
        each bank. In one cycle lane L presents a park on misses 10 + 2L and
@@ -502,17 +500,14 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        that decision adds an entry to the arrival queue. No park is accepted
        after the burst, so the lanes' ready plays no part.
      - Serious
-     - Planned, backlog model. In the step of the merge every further park
-       of the arrival on two misses is deferred to a later group, so each
-       costs about three decision cycles once. The model passes with the
-       rule, but with 2 miss IDs it reaches no second merge in one arrival,
-       so neither the rule nor the frozen merge rule is exercised there. Not
-       in the RTL.
+     - Fixed in the RTL (f26b31e). In the step of the merge every further
+       park of the arrival on two misses is deferred to a later group, so
+       each costs about three decision cycles once, and an assertion checks
+       one merge a group. The backlog model, with 2 miss IDs, reaches no
+       second merge in one arrival, so the rule is not exercised there.
      - review run, test "merge burst eight parks that each need a merge,
-       then two fills every cycle", failing on the RTL (the overflow
-       assertion fails while the fills still arrive) and listed as open.
-       In run review it runs only once the backlog test passes, and alone as
-       ``+test=merge_burst``
+       then two fills every cycle": passes, at most 17 arrivals queued.
+       Also alone as ``+test=merge_burst``
    * - BF-4
      - The ports hold no credit, so the staging buffers fill, the walkers
        stop, every bank's 16 walk credits are spent and completed groups
@@ -524,13 +519,29 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        any arrival queue overflows, though the interface states that
        nothing is lost while the ports hold no credit.
      - Serious
-     - Planned, backlog model. A park that needs a slot when the step has
-       none at all, or a late park that finds the late queue full, is
-       deferred as in MC-9, so no step waits on port credit. The model, with
-       ports that may withhold credit for any time, passes with the rule, and
-       the late-queue wait of the frozen RTL, planted by ``make
-       model-faults``, overflows its arrival queue. The slot wait needs a
-       fourth micro-op and is not reached. Not in the RTL.
+     - Fixed in the RTL (f26b31e). A park that needs a slot when the step
+       has none at all, with every later lane of the step on the same new
+       miss, or a late park that finds the late queue full, is deferred as in
+       MC-9, so no step waits on port credit. The model, with ports that may
+       withhold credit for any time, passes with the rule, and the late-queue
+       wait of the earlier RTL, planted by ``make model-faults``, overflows
+       its arrival queue. The slot wait needs a fourth micro-op and is not
+       reached.
      - Found by reasoning on the RTL. No bench test presents it yet.
        Backlog model, planted late-queue wait
+   * - BF-5
+     - The change of BF-2 to BF-4 against the budgets. A hold count over the
+       records on the lane registers would add an adder tree behind lane 7's
+       record wire, which had 11.9 ps at global route. A queue of 200 entries
+       of 27 bits is about 5,400 flip-flops, whose writes would fan the lane
+       wires out to every entry, and it widens the merge control's block.
+     - Serious
+     - The count leaves the lane registers' records out, which makes four
+       cycles of uncounted parks and a queue of 200 instead of 160. The
+       empty cycles are counted from registered events a cycle late, with
+       the lanes held at 39. An arrival is staged a cycle before it is
+       written into the queue. The block widens from 154.224 to 194.022 um,
+       within the west spine and the column (210.006 um).
+     - Synthesis: 88,576 cells (limit 125,100). The flow build of f26b31e
+       and the sign-off timing of the top, run 015
 

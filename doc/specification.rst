@@ -126,8 +126,8 @@ and a tag, goes to the merge control in the same cycle.
 
 ``park<L>_ready`` comes from a register. At each edge it is set when the lane
 still holds a park credit after the cycle's acceptance and credit pulse, the
-enable bit is set and the merge control is not holding the lanes back. The merge control holds every lane back while eight or
-more arrivals wait for its decision (section Fill and merge control). A credit
+enable bit is set and the merge control is not holding the lanes back. The merge control holds every lane back while
+its hold count reaches the hold level (section Fill and merge control, Backlog). A credit
 stands for one park-queue entry and two free SRAM entries reserved for the
 park, so an accepted park never waits for space in its bank. The record queue
 of the lane in the merge control has as many entries as the park queue, so a
@@ -177,7 +177,7 @@ ordered.
        register that holds a copy of the first record and the table state of
        its first unfilled miss
    * - Arrival queue
-     - 32 entries, each holding the lanes with a record and the fills of one
+     - 200 entries, each holding the lanes with a record and the fills of one
        cycle whose decision has not begun
    * - ID table
      - For each miss ID below ``MISSES``, a waiting bit and a slot number
@@ -199,8 +199,9 @@ register, and each record is written into its lane's record queue. The merge
 control decides arrivals one at a time, in arrival order. The parks of an
 arrival are decided first, in one or more steps, and its fills in the cycle
 after its last step. An arrival without parks goes straight to the fill
-decision when that is free. A park that a step defers (a park that needs a
-second merge, or a late park without a ready slot) stays at the head of its
+decision when that is free. A park that a step defers (a further park on two
+misses in the step of a merge, a park that needs a slot in a step with no ready
+slot, or a late park without room in the late queue) stays at the head of its
 record queue, meets the fills of its arrival and is decided with a later
 arrival or in an empty group that opens for it. An arrival that comes while
 an earlier one is still
@@ -249,11 +250,17 @@ it. A lane cannot be decided in the following cases.
   that lacks one, such as the second miss of a park on two misses.
 - It needs a slot and the ready slots of the step are used up. A step offers
   at most eight ready slots, one from each segment, and a used segment offers
-  its next free slot from the following cycle. A late park in a step with no
-  ready slot at all is deferred instead (see Late parks).
-- It is a late park and the late queue has no room for it.
+  its next free slot from the following cycle.
 - A merge was decided in the cycle before, which stops a park on two misses, or
   two cycles before, which stops every park.
+
+A lane that no step could decide without a release is deferred instead, so
+that no step waits on a release, which may wait on port credit while fills keep
+arriving. This holds for a park that needs a slot in a step with no ready slot
+at all, together with every later lane of the step that names the same new
+miss, and for a late park that finds no room left in the late queue. The step
+goes on with the lanes after it. Deferred late parks are always the last ones
+offered in their step, so the late queue's packing in lane order holds.
 
 Each step's changes to the ID and slot tables are registered and written
 during the next cycle. The table state that the next step reads is corrected
@@ -261,10 +268,12 @@ for the registered changes, for the fills in decision and for the merge.
 
 Merges. A merge adds the count of X to the count of Y, points every ID that
 waits in X to Y and returns X to the pool. The merged group waits for all of
-its misses. At most one merge is decided for each arrival. A park that needs a
-second merge in the same arrival stays at the head of its record queue, meets
-the fills of its own arrival and is decided with the next arrival, when it may
-no longer need a merge. The merge decided in cycle n sends its park into Y with
+its misses. At most one merge is decided for each arrival. In the step of the
+merge every further park of the arrival with two different unfilled fields is
+deferred. It stays at the head of its record queue, meets the fills of its own
+arrival and is decided with a later arrival, which again decides one merge. A
+park that needs a merge thus costs about three decision cycles once, not a step
+and two waiting cycles in every group. The merge decided in cycle n sends its park into Y with
 the decision, and the merge command leaves its register in cycle n + 1. No
 release is decided in cycle n + 1 and no park in cycle n + 2. At the banks the
 park into Y therefore comes two cycles before the merge, and the merge cycle
@@ -279,42 +288,40 @@ refreshed. A fill whose ID the previous step made waiting needs a walk credit
 in every bank to release in its own cycle. These rules delay a park or a
 release by a few cycles and change no outcome that the interface states.
 
-Backlog. The queue of arrivals not yet decided is 32 deep. Every
-``park<L>_ready`` is held low while eight or more arrivals wait, because fills
-alone can add arrivals that the block cannot hold back. An assertion watches
-for overflow. Across the bench's random seeds 1 to 24 the deepest backlog was
-28 arrivals.
+Backlog. The queue of arrivals not yet decided is 200 deep. One arrival is
+pushed at most in each cycle, because the parks and fills of a cycle form one
+arrival, and an entry leaves the queue when its group opens. A group of fills
+alone is decided in one cycle, so the queue grows only in a cycle in which the
+decision opens no group from it: a step that is not its group's last, a cycle
+after a merge without parks, or an empty group that counts off a recorded empty
+cycle. Fills cannot be held back, so the depth is bounded through the parks.
 
-The backlog is not bounded by the design. One arrival is pushed at most in
-each cycle, because the parks and fills of a cycle form one arrival, and an
-entry leaves the queue when its group opens. A group of fills alone is decided
-in one cycle. The queue therefore grows by one entry in each cycle in which
-fills arrive while a group's parks are still in decision or an empty group
-counts off a gap. Its depth is bounded only if the decision cycles that the
-accepted parks can still need are bounded, and the frozen RTL leaves the
-queue unbounded in each of the following cases.
+With the deferral rules above no step waits on a release, so each such cycle is
+owed by an undecided record or a recorded empty cycle. A record on one miss, a
+late or a killed park owes at most two: a step for ready slots used by earlier
+lanes, and one for the refresh of its head lookup. A record on two different
+misses owes five: its own step, the step that resumes the lanes after it, the
+cycle after a merge without parks, and two cycles of its second lookup. The
+hold count is the number of queued arrivals, plus the recorded empty cycles,
+plus 2 for every record in the record queues and 3 more for each of those on
+two different unfilled misses. Every ``park<L>_ready`` is held low while the
+count reaches the hold level ``H`` = 40.
 
-- Parks on two different new misses are decided one a step, and ready falls
-  only after eight arrivals wait, so eight such arrivals on every lane hold
-  the decision for tens of cycles. Fills of their misses at two a cycle then
-  fill the queue. In the review run's backlog test all 32 entries fill while
-  the fills still arrive, and the overflow assertion fails at the next push
-  (BF-2 in Corbelo-WIB design review).
-- After the one merge of an arrival, every further park of the arrival that
-  needs a merge waits for the two cycles after the merge and is then deferred
-  in a step of its own. The next group decides one more merge and defers the
-  rest again, so eight such parks accepted in one cycle hold the decision for
-  tens of cycles with no further park accepted. In the merge burst test the
-  queue overflows under fills of IDs that no park waits on (BF-3).
-- A step waits for a ready slot, or for room in the late queue, until a
-  release returns one. A release waits for walk credit, and walk credit for
-  port credit, so while the ports hold no credit the decision can stop for
-  any length of time and the fills fill the queue (BF-4, found by reasoning
-  and not run).
+The count leaves out the records on the lane registers, whose wires from the
+far lanes leave no time for it, and its empty cycles are those of the cycle
+before, which grow by one a cycle at most. The lanes are therefore held at
+``H`` - 1 on that count. A park accepted in cycle n is in a record queue from
+n + 2, and ``park<L>_ready`` follows the count two cycles later, so parks of
+four cycles are not yet counted when ready falls, at most 4 x 8 x 5 = 160. The
+queue therefore needs ``H`` + 160 = 200 entries. A burst of one-miss parks on
+every lane keeps a count of about 16, so the workload and the review run's
+eight parks a cycle (design review, DR-5) are never held. An assertion watches
+for overflow.
 
-A hold of the lanes acts only on parks not yet accepted, so it bounds the
-queue only once every accepted park has a bounded decision time. Fills cannot
-be held back, and a deeper queue needs the same bound.
+The backlog test (eight parks on two new misses on every lane, then two fills a
+cycle) reached 48 queued arrivals and a count of 181, and the merge burst test
+17 arrivals. In bench runs ``random`` with seeds 1 to 3 the deepest queue was 12
+arrivals, with the lanes held in about half of the cycles.
 
 Fills. A fill whose ID is below ``MISSES`` and waiting clears the waiting bit
 and decrements the count of its slot. The ID may be reused from the next cycle,
@@ -335,8 +342,8 @@ merge control decides it. It takes a ready slot, is parked into it, and enters
 the late queue with the ID of the field that its tag names. Late parks leave
 the late queue in order.
 
-A late park that meets a step with no ready slot at all is deferred. It takes
-no slot, is not pushed to the late queue and stays at the head of its record
+A late park that meets a step with no ready slot at all, or that finds no room
+left in the late queue, is deferred. It takes no slot, is not pushed to the late queue and stays at the head of its record
 queue, while the lanes after it are decided in the same or later steps and the
 fills of its arrival follow. It is decided again in a later group. Its fields
 are filled, so the fills it meets change neither its class nor its tag. The
@@ -1464,7 +1471,13 @@ of two heads that both stay. A later change, with the failing bench run
 finds no ready slot. The last, with the worst path of the top's layout as its
 reason (design review, row LC-1), releases the core reset through a register
 stage in each region, which moves the end of the core reset one cycle later.
-The top then synthesizes to 81,654 cells.
+The top then synthesizes to 81,654 cells. A further change, with the failing
+backlog and merge burst tests of bench run ``review`` as its reason (design
+review, rows BF-2 to BF-4), defers the parks that would wait on a release and
+the further parks on two misses of a merge's step, holds the lanes on a
+weighted count, and deepens the arrival queue from 32 to 200 entries. The top
+then synthesizes to 88,576 cells, and the merge control's block widens from
+154.224 to 194.022 um at the same height.
 
 The outline was first built at 1:1.23, because the merge control did not route
 in a thin strip. It was floorplanned again at 1:2 with the frozen area, the
@@ -1644,11 +1657,13 @@ late park must count off the empty cycles queued before that fill, because only
 the fill can return a slot. The case is listed in Corbelo-WIB design review
 as MC-9.
 
-Planned decision rules, not yet in the RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Decision rules of the backlog
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The backlog cases of section Backlog are to be fixed by three rules, which the
-backlog model checks and which the frozen RTL does not yet have.
+The backlog cases (design review, BF-2 to BF-4) are fixed by three rules, which
+the backlog model checks and the RTL has had since commit f26b31e (section
+Fill and merge control, Steps, Merges and Backlog). The model was written for
+them before the RTL change, in the following form.
 
 - A park that needs a slot in a step that has no ready slot at all, or a late
   park that finds no room left in the late queue, is deferred as a late park
@@ -1664,28 +1679,17 @@ backlog model checks and which the frozen RTL does not yet have.
   every undecided record, 2 for a record on one miss, a late or a killed park,
   and 5 for a record on two different misses.
 
-The queue grows only in a cycle in which the decision opens no group from it: a
-step that is not its group's last, a cycle after a merge without parks, or an
-empty group that counts off a gap. With the rules above each such cycle is owed
-by one undecided record or gap. A record on one miss owes at most one step for
-ready slots used by earlier lanes and one for the refresh of its head lookup. A
-record on two misses owes its own step, the step that resumes the lanes after
-it, the cycle after a merge without parks and two cycles of its second lookup.
-The hold count therefore grows only by accepted parks. Parks of three cycles
-are not yet in it when ready falls (the cycle in which the record reaches the
-merge control, the behind register and the ready register), at most 3 x 8 x 5
-= 120. The queue needs ``H`` + 120 entries for a hold level ``H``. A burst of
-one-miss parks on every lane keeps about two cycles of records undecided,
-about 32 of weight, so ``H`` = 40 keeps the burst of eight parks a cycle free
-of holds, and the queue needs 160 entries of 27 bits, against 32 today. These
-figures are derived and not yet run in the bench, and the lookup terms are not
-in the model.
+The derivation of the queue's depth is given in section Fill and merge control,
+Backlog. The plan counted every undecided record and three cycles of parks not
+yet counted, 160 entries for ``H`` = 40. The RTL leaves the records on the lane
+registers out of the count for timing, which makes it four cycles and 200
+entries.
 
 The cost in park throughput falls on parks on two misses. A further park that
 needs a merge waits for the next group, which it would reach three cycles later
-under the frozen rules as well. The hold limits parks on two misses on every
-lane to about what the decision takes, one such park a step, where the frozen
-RTL takes eight a cycle and then loses a fill. A deferred park is decided in a
+under the earlier rules as well. The hold limits parks on two misses on every
+lane to about what the decision takes, one such park a step, where the RTL
+before the change took eight a cycle and then lost a fill. A deferred park is decided in a
 later group after its slot or its late-queue room has returned, and the parks
 of the other lanes behind it go on meanwhile.
 
@@ -1712,10 +1716,10 @@ micro-op, and a hold on queue entries alone (BF-2) does not overflow, since
 record queues of one entry bound the records in decision.
 
 Planted in the backlog model by ``make model-faults``, a late park that waits
-for room in the late queue, as in the frozen RTL, overflows the arrival queue
-while the ports hold no credit (BF-4). The other planted rules of the frozen
-RTL, a step that waits for a slot and a hold on queue entries alone, were run
-and not caught at this size, and the frozen merge rule and a hold that weighs
+for room in the late queue, as in the RTL before commit f26b31e, overflows the
+arrival queue while the ports hold no credit (BF-4). The other planted rules of
+that RTL, a step that waits for a slot and a hold on queue entries alone, were
+run and not caught at this size, and its merge rule and a hold that weighs
 records on two misses as 1 were not run.
 
 The models found three counterexamples, A to C, which are listed with their
