@@ -258,3 +258,24 @@ flat-timing-trial: $(CHECKS_BUILD)/wib_top/netlist.v $(CHECKS_BUILD)/wib_bank/ne
 
 clean::
 	rm -rf $(CHECKS_BUILD)
+
+# deepest arrival queue, empty cycles and hold count of each bench run, from the RTL with a probe bound in
+QUEUE_DEPTH_RUNS := $(shell python3 -c "import json;print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))") \
+  +test=backlog +test=merge_burst
+QUEUE_DEPTH := $(CHECKS_BUILD)/queue_depth
+BENCH_SOURCES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
+
+.PHONY: queue-depth
+queue-depth: $(RTL) $(SRAM_MODEL) checks/queue_probe.sv
+	@{ [ -n "$(XPROP_CELLS)" ] || { echo "no kit model of the clock gate"; false; }; } && mkdir -p $(QUEUE_DEPTH) && \
+	printf '%s\n' $(RTL) $(SRAM_MODEL) $(XPROP_CELLS) $(BENCH_SOURCES) checks/queue_probe.sv > $(QUEUE_DEPTH)/bench.f && \
+	printf '%s\n' $(QUEUE_DEPTH_RUNS) | xargs -P $(THREADS) -I{} sh -c \
+	  'args=$$(echo {} | tr , " "); $(call CHECK_BENCH_SIM,$(QUEUE_DEPTH)/bench.f,$$args,$(QUEUE_DEPTH)/{}.log)'; \
+	status=0; printf '%-28s %9s %13s %11s %12s\n' run arrivals empty_cycles hold_count held_cycles > $(QUEUE_DEPTH)/report.txt; \
+	for run in $(QUEUE_DEPTH_RUNS); do \
+	  log=$(QUEUE_DEPTH)/$$run.log; queue=$$(grep -h "^QUEUE" $$log); hold=$$(grep -h "^HOLD" $$log); \
+	  if ! grep -q "^BENCH PASS" $$log || [ -z "$$queue" ] || [ -z "$$hold" ]; then \
+	    echo "$$run: no pass or no figures, see $$log"; status=1; continue; fi; \
+	  set -- $$queue $$hold; \
+	  printf '%-28s %9s %13s %11s %12s\n' $$run $$3 $$5 $$8 "$${10}/$${12}" >> $(QUEUE_DEPTH)/report.txt; \
+	done; cat $(QUEUE_DEPTH)/report.txt; exit $$status

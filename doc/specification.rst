@@ -318,10 +318,13 @@ every lane keeps a count of about 16, so the workload and the review run's
 eight parks a cycle (design review, DR-5) are never held. An assertion watches
 for overflow.
 
-The backlog test (eight parks on two new misses on every lane, then two fills a
-cycle) reached 48 queued arrivals and a count of 181, and the merge burst test
-17 arrivals. In bench runs ``random`` with seeds 1 to 3 the deepest queue was 12
-arrivals, with the lanes held in about half of the cycles.
+``make queue-depth`` runs the bench from the RTL with a probe bound into the
+merge control and reports the deepest queue and count of each run. At commit
+f26b31e the backlog test (eight parks on two new misses on every lane, then two
+fills a cycle) reached 48 queued arrivals and a count of 181, and the merge
+burst test 17 arrivals. In bench runs ``random`` with seeds 1 to 3 the deepest
+queue was 12 arrivals, with the lanes held in 40 to 52% of the cycles. The
+workload and models runs never held the lanes.
 
 Fills. A fill whose ID is below ``MISSES`` and waiting clears the waiting bit
 and decrements the count of its slot. The ID may be reused from the next cycle,
