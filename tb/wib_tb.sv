@@ -2772,6 +2772,131 @@ module wib_tb;
     drain(400);
   endtask
 
+  // the ports give no credit, so the staging buffers and walk credits of banks 0 to 3 run out and their
+  // completed groups keep their slots until every slot is held. then parks that need a slot and late parks
+  // behind a full late queue meet fills of other IDs two a cycle, and the credit comes back at the end.
+  // only four banks are run dry, so that the 192 micro-ops left inside fit the ROB window of 256
+  task automatic run_no_credit();
+    wib_op ops[$];
+    wib_op batch[$];
+    wib_op last[$];
+    longint start_total;
+    longint stalled;
+    longint fills_from;
+    begin_test({"BF-4 ports without credit, all slots held, then parks needing slots and late parks with the late ",
+                "queue full, fills two a cycle"});
+    wait_idle();
+    start_total = rein_total;
+    for (int port = 0; port < PORTS; port++) begin
+      credit_hold[port] = 1'b1;
+    end
+
+    // the ports spend their credits
+    batch.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int count = 0; count < 8; count++) begin
+        batch.push_back(park(lane, 8 * lane + count, 8 * lane + count));
+      end
+    end
+    wait_accepted(batch);
+    for (int miss = 0; miss < 32; miss += 2) begin
+      fill_two(miss, miss + 1);
+    end
+    wait_emitted(batch);
+    ops = batch;
+
+    // six groups fill each staging buffer and sixteen more spend the walk credits
+    batch.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int count = 0; count < 22; count++) begin
+        batch.push_back(park(lane, 22 * lane + count, 22 * lane + count));
+      end
+    end
+    wait_accepted(batch, 400);
+    for (int miss = 0; miss < 88; miss += 2) begin
+      fill_two(miss, miss + 1);
+    end
+    steps(40);
+    ops = {ops, batch};
+
+    // sixteen late parks fill the late queue, each with a slot
+    batch.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int count = 0; count < 4; count++) begin
+        batch.push_back(park(lane, MISSES + 4 * lane + count, MISSES + 4 * lane + count));
+      end
+    end
+    wait_accepted(batch);
+    ops = {ops, batch};
+
+    // 72 completed groups and 8 waiting groups hold the other 80 slots
+    batch.delete();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int count = 0; count < 18; count++) begin
+        batch.push_back(park(lane, 18 * lane + count, 18 * lane + count));
+      end
+      batch.push_back(park(lane, 72 + 2 * lane, 72 + 2 * lane));
+      batch.push_back(park(lane, 73 + 2 * lane, 73 + 2 * lane));
+    end
+    wait_accepted(batch, 400);
+    for (int miss = 0; miss < 72; miss += 2) begin
+      fill_two(miss, miss + 1);
+    end
+    steps(40);
+    ops = {ops, batch};
+
+    // parks on the reused IDs 0 to 3 on lanes 0 to 3, and late parks on lanes 4 to 7, filled while ready is low
+    set_enable(1'b0);
+    last.delete();
+    for (int lane = 0; lane < BANKS; lane++) begin
+      last.push_back(park(lane, (lane < 4) ? lane : 84 + lane, (lane < 4) ? lane : 84 + lane));
+    end
+    steps(2);
+    fill_two(88, 89);
+    fill_two(90, 91);
+    set_enable(1'b1);
+    wait_accepted(last);
+    foreach (last[i]) begin
+      if (last[i].accept_cycle != last[0].accept_cycle) begin
+        fail($sformatf("test set-up: %s accepted in cycle %0d, lane 0 in cycle %0d", last[i].describe(),
+                       last[i].accept_cycle, last[0].accept_cycle));
+      end
+      if ((i >= 4) != last[i].late) begin
+        fail($sformatf("test set-up: %s is %sa late park", last[i].describe(), last[i].late ? "" : "not "));
+      end
+    end
+    ops = {ops, last};
+
+    // fills of IDs that no park waits on
+    fills_from = edge_count + 1;
+    for (int count = 0; count < 300; count++) begin
+      fill_two(8 + (2 * count) % 64, 9 + (2 * count) % 64);
+    end
+    stalled = rein_total - start_total;
+    if (stalled != PORTS * PORT_CREDITS) begin
+      fail($sformatf("test set-up: %0d micro-ops reinserted without credit, expected %0d", stalled,
+                     PORTS * PORT_CREDITS));
+    end
+
+    // credit again, then the waiting groups and the reused IDs fill
+    for (int port = 0; port < PORTS; port++) begin
+      credit_hold[port] = 1'b0;
+    end
+    for (int miss = 72; miss < 80; miss += 2) begin
+      fill_two(miss, miss + 1);
+    end
+    fill_two(0, 1);
+    fill_two(2, 3);
+    wait_emitted(ops, 1500);
+    foreach (ops[i]) begin
+      expect_tag(ops[i:i], int'(ops[i].miss1));
+    end
+    end_test({$sformatf("%0d micro-ops, %0d reinserted while the ports held no credit, ", ops.size(), stalled),
+              $sformatf("last parks accepted in cycle %0d, other fills in cycles %0d to %0d", last[0].accept_cycle,
+                        fills_from, fills_from + 299)});
+    drain(400);
+  endtask
+
   // ordering rules inside one cycle
   task automatic run_ordering();
     wib_op a;
@@ -3453,9 +3578,11 @@ module wib_tb;
         run_review();
         run_backlog();
         run_merge_burst();
+        run_no_credit();
       end
       "backlog": run_backlog();
       "merge_burst": run_merge_burst();
+      "no_credit": run_no_credit();
       "cases": run_cases();
       "ordering": run_ordering();
       // the sign-off bench takes at most twelve runs, so the models run also holds the hazards tests
