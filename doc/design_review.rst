@@ -531,6 +531,17 @@ merge control's queues, after the freeze. The RTL is unchanged by them.
        the late-queue wait of the frozen RTL, planted by ``make
        model-faults``, overflows its arrival queue. The slot wait needs a
        fourth micro-op and is not reached. Not in the RTL.
-     - Found by reasoning on the RTL. No bench test presents it yet.
-       Backlog model, planted late-queue wait
+     - review run, test "BF-4 ports without credit, all slots held, then
+       parks needing slots and late parks with the late queue full, fills
+       two a cycle", failing on the RTL and listed as open. Banks 0 to 3 run
+       out of walk credit and every slot is held. The step ends at lane 0,
+       whose park on a reused ID needs a slot, so the late parks on lanes 4
+       to 7 are not reached on the frozen RTL. Run alone as
+       ``+test=no_credit`` with seed 1 at a3b50a7, the parks are accepted in
+       cycle 310, the fills of other IDs start in cycle 311 and the overflow
+       assertion first fails at the end of cycle 345. With the simulator
+       going on past the assertion, every micro-op came out as the reference
+       model expects once the ports had credit again. In run review it runs
+       only once the merge burst test passes. Backlog model, planted
+       late-queue wait
 

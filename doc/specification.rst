@@ -309,8 +309,10 @@ queue unbounded in each of the following cases.
 - A step waits for a ready slot, or for room in the late queue, until a
   release returns one. A release waits for walk credit, and walk credit for
   port credit, so while the ports hold no credit the decision can stop for
-  any length of time and the fills fill the queue (BF-4, found by reasoning
-  and not run).
+  any length of time and the fills fill the queue. In the test of ports
+  without credit every slot is held when a park on a reused ID needs one,
+  and the overflow assertion fails while fills of IDs that no park waits on
+  still arrive (BF-4).
 
 A hold of the lanes acts only on parks not yet accepted, so it bounds the
 queue only once every accepted park has a bounded decision time. Fills cannot
