@@ -261,7 +261,7 @@ clean::
 
 # deepest arrival queue, empty cycles and hold count of each bench run, from the RTL with a probe bound in
 QUEUE_DEPTH_RUNS := $(shell python3 -c "import json;print(' '.join(p.replace(' ', ',') for p in json.load(open('design.json'))['bench']['plusargs']))") \
-  +test=backlog +test=merge_burst
+  +test=backlog +test=merge_burst +test=no_credit
 QUEUE_DEPTH := $(CHECKS_BUILD)/queue_depth
 BENCH_SOURCES := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['bench']['files']))")
 

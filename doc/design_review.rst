@@ -527,8 +527,17 @@ commit f26b31e, and BF-5 is that change's own review against the budgets.
        wait of the earlier RTL, planted by ``make model-faults``, overflows
        its arrival queue. The slot wait needs a fourth micro-op and is not
        reached.
-     - Found by reasoning on the RTL. No bench test presents it yet.
-       Backlog model, planted late-queue wait
+     - review run, test "BF-4 ports without credit, all slots held, then
+       parks needing slots and late parks with the late queue full, fills
+       two a cycle", also alone as ``+test=no_credit``. Banks 0 to 3 run out
+       of walk credit, every slot is held and the late queue is full when
+       eight parks are accepted in one cycle, four on reused IDs and four
+       late. On the RTL before f26b31e the step stopped at lane 0 and the
+       overflow assertion first failed at the end of cycle 345 (run alone,
+       seed 1, a3b50a7). On f26b31e the parks are deferred, the queue stays
+       empty and every micro-op comes out as the reference model expects
+       once the ports have credit again. Backlog model, planted late-queue
+       wait
    * - BF-5
      - The change of BF-2 to BF-4 against the budgets. A hold count over the
        records on the lane registers would add an adder tree behind lane 7's

@@ -322,7 +322,8 @@ for overflow.
 merge control and reports the deepest queue and count of each run. At commit
 f26b31e the backlog test (eight parks on two new misses on every lane, then two
 fills a cycle) reached 48 queued arrivals and a count of 181, and the merge
-burst test 17 arrivals. In bench runs ``random`` with seeds 1 to 3 the deepest
+burst test 17 arrivals. In the test of ports without credit (BF-4) the parks
+that find no slot are deferred and the queue stays empty. In bench runs ``random`` with seeds 1 to 3 the deepest
 queue was 12 arrivals, with the lanes held in 40 to 52% of the cycles. The
 workload and models runs never held the lanes.
 
