@@ -2680,6 +2680,53 @@ module wib_tb;
     expect_read(12'h100, 32'h0);
     end_test($sformatf("%0d groups released in turn", count));
 
+    // 62 groups and one more park leave two entries, one in each allocator. the released group returns its
+    // entries a cycle apart, the first to the low allocator and the last to the high one, so the next two
+    // parks into new groups, decided in consecutive cycles, find two entries each. a further park then
+    // joins the second of them and must not overwrite it
+    begin_test("bank 0 hands its last free entry to the high allocator");
+    wait_idle();
+    steps(10);
+    ops.delete();
+    for (int group = 0; group < 62; group++) begin
+      ops.push_back(park(0, group, group));
+    end
+    wait_accepted(ops, 400);
+    ops.push_back(park(0, 62, 62));
+    wait_accepted(ops[62:62]);
+    steps(10);
+    fill_now(0);
+    wait_emitted(ops[0:0]);
+    expect_tag(ops[0:0], 0);
+    steps(10);
+    more.delete();
+    more.push_back(park(0, 63, 63));
+    more.push_back(park(0, 64, 64));
+    wait_accepted(more);
+    if (more[1].accept_cycle != more[0].accept_cycle + 1) begin
+      fail($sformatf("test set-up: %s not accepted in the cycle after %s", more[1].describe(), more[0].describe()));
+    end
+    fill_now(1);
+    wait_emitted(ops[1:1]);
+    expect_tag(ops[1:1], 1);
+    more.push_back(park(0, 64, 64));
+    wait_accepted(more[2:2]);
+    void'(ops.pop_front());
+    void'(ops.pop_front());
+    ops = {ops, more};
+    steps(5);
+    for (int miss = 2; miss < 64; miss += 2) begin
+      fill_two(miss, miss + 1);
+    end
+    fill_now(64);
+    wait_emitted(ops, 400);
+    foreach (ops[i]) begin
+      expect_tag(ops[i:i], int'(ops[i].miss0));
+    end
+    wait_idle();
+    expect_read(12'h100, 32'h0);
+    end_test();
+
     begin_test("merges in bank 0 onto a group of the sixth slot segment");
     for (int variant = 0; variant < 16; variant++) begin
       wib_op first[$];
