@@ -2511,6 +2511,60 @@ module wib_tb;
     end
     end_test();
 
+    // each flush waits until its parks are stored in the entry state, so the kill is taken there and not in
+    // the park queue, and it kills at most 30 parks a lane to stay within the rob window. the first round
+    // fills every bank with one chain from the low allocator and the second with nine groups, each starting
+    // on an entry of the high allocator, so every entry holds a killed micro-op in one of them. live parks
+    // then reuse the entries
+    begin_test("case 8 parks flushed after their stores in every bank, then their entries reused");
+    for (int round = 0; round < 2; round++) begin
+      int groups;
+      int length;
+      groups = (round == 0) ? 1 : 9;
+      length = (round == 0) ? 120 : 13;
+      wait_idle();
+      for (int group = 0; group < groups; group++) begin
+        for (int start = 0; start < length; start += 30) begin
+          ops.delete();
+          for (int i = start; i < length && i < start + 30; i++) begin
+            for (int lane = 0; lane < BANKS; lane++) begin
+              ops.push_back(park(lane, 70 + group, 70 + group));
+            end
+          end
+          wait_accepted(ops);
+          steps(12);
+          request_flush(int'(ops[0].rob) - 1);
+          step();
+          steps(3);
+          foreach (ops[i]) begin
+            if (!ops[i].killed()) begin
+              fail($sformatf("test set-up: %s not killed by the flush", ops[i].describe()));
+              break;
+            end
+          end
+        end
+      end
+      for (int group = 0; group + 1 < groups; group += 2) begin
+        fill_two(70 + group, 71 + group);
+      end
+      if (groups % 2 == 1) begin
+        fill_now(69 + groups);
+      end
+      wait_idle();
+      ops.delete();
+      for (int i = 0; i < 30; i++) begin
+        for (int lane = 0; lane < BANKS; lane++) begin
+          ops.push_back(park(lane, 80, 80));
+        end
+      end
+      wait_accepted(ops);
+      steps(5);
+      fill_now(80);
+      wait_emitted(ops);
+      expect_tag(ops, 80);
+    end
+    end_test();
+
     run_bank_limits();
     check_counters(1'b0);
   endtask
