@@ -554,3 +554,48 @@ commit f26b31e, and BF-5 is that change's own review against the budgets.
      - Synthesis: 88,576 cells (limit 125,100). The flow build of f26b31e
        and the sign-off timing of the top, run 015
 
+Survivors of the mutant check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three survivors were answered from the specification. For each test below,
+the mutant was applied by hand to a copy of the RTL of 81ddb9e and run
+``cases`` (seed 1) was simulated without assertions. The bench failed on its
+own checks with the mutant and passed without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Mutant
+     - Test (run cases)
+     - Result
+   * - Top 102: the entry state's store lost for entry 3 of bank 5, so the
+       entry's valid and killed bits are never written. Case 7 passes with
+       it, because its flushed micro-op does not sit in that entry.
+     - "case 8 parks flushed after their stores in every bank, then their
+       entries reused". Each flush comes after the entry state has stored
+       its parks. Two rounds (one chain of 120, then nine groups of 13 that
+       each start on an entry of the high allocator) put a killed micro-op
+       into each of the 128 entries of every bank, and live parks then reuse
+       the entries.
+     - Two killed micro-ops of bank 5 were reinserted, 156 and 267 cycles
+       after their flushes. The test also failed with the store lost for
+       entry 119 of bank 0, entry 127 of bank 7 and entry 64 of bank 2.
+   * - Bank 29: the free list does not hand the last free entry to the high
+       allocator while the low allocator is full.
+     - "bank 0 hands its last free entry to the high allocator". 62 groups
+       and one more park leave two free entries. A released group returns
+       its two entries a cycle apart, two parks into new groups follow in
+       consecutive cycles, and a third park joins the second group.
+     - A micro-op on miss 1 was reinserted twice and the first park on
+       miss 64 never came out. With assertions on, the free list's checks
+       that a park finds its entries ready and that no free entry is freed
+       again fired as well.
+   * - Bank 16: bit 7 of the chain count of slot 32 stuck at 0 on the read
+       for release 1.
+     - None. A chain keeps each micro-op in an entry of its own and adds its
+       end entry, and a merge frees one end entry as it adds the counts, so
+       a count in a bank of 128 entries is at most 127. The park credits
+       hold it lower, and the bank limits test reaches 124.
+     - The mutant cannot change an output that the ports can reach, and it
+       stays a survivor.

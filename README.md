@@ -69,7 +69,11 @@ Open:
   waiting, defer further merging parks, a weighted hold of the lanes, a queue of 160 entries) pass the
   backlog model at its small size; the RTL change, its bench tests and the full-size bound are next.
 - Mutant survivors: the top's 19 and 92 (the group queue's gaps) are not caught by the new bound's
-  test, and the bank's 16 and 29 have no test. The mutant check cannot run while run `review` fails.
+  test. The top's 102 and the bank's 29 have tests in run `cases` (design review, section Bench
+  findings). The bank's 16, bit 7 of a chain count stuck at 0, cannot be caught: a chain keeps each
+  micro-op in an entry of its own and adds its end entry, so a count in a bank of 128 entries is at
+  most 127, and the park credits hold it lower (124 in the bank limits test). The mutant check has not
+  been run again with the new tests.
 - The second revision is not signed off: its grid study reads 2.56% of VSS drop at bank 7 against
   2%, because the top row of VSS bumps no longer fits on the shorter die, and the partition's sign-off
   subset misses the slew limit at one pin (run 014). No whole run of either second-revision level.
