@@ -84,7 +84,7 @@ $(BANK_BUILD)/route.odb: $(BANK_BUILD)/route.sha256
 eco-bank: $(BANK_BUILD)/eco.odb
 
 $(BANK_BUILD)/eco.sha256: $(BANK_BUILD)/route.odb FORCE
-	$(call content_stamp,$(BANK_BUILD)/route.odb flow/bank/eco.tcl $(BANK_SDC) $(BANK_COMMON),,$(PNR_VERSION))
+	$(call content_stamp,$(BANK_BUILD)/route.odb flow/bank/eco.tcl $(BANK_SDC) $(BANK_COMMON)$(if $(BANK_REVISION), $(BANK_REVISION)),,$(PNR_VERSION))
 
 $(BANK_BUILD)/eco.odb: $(BANK_BUILD)/eco.sha256
 	$(call bank_stage,eco,,eco)

@@ -1,4 +1,8 @@
 source flow/bank/settings.tcl
+set eco_slew_margin 0
+if {[info exists ::env(BANK_REVISION)] && $::env(BANK_REVISION) ne ""} {
+  source $::env(BANK_REVISION)
+}
 read_corner_views $repair_corners
 read_db $bank_build/route.odb
 source $kit_dir/setRC.tcl
@@ -18,8 +22,13 @@ proc limit_violations {} {
   expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
 }
 
+proc slew_in_hand {} {
+  expr {100.0 * [sta::max_slew_check_slack_limit]}
+}
+
 proc needs_repair {} {
-  expr {[worst_slack_over_corners max] < 0 || [worst_slack_over_corners min] < 0 || [limit_violations] > 0}
+  expr {[worst_slack_over_corners max] < 0 || [worst_slack_over_corners min] < 0 || [limit_violations] > 0
+    || [slew_in_hand] < $::eco_slew_margin}
 }
 
 # the routed bank as extracted; each database is written ahead of extraction, which drops the router's patches
@@ -39,7 +48,7 @@ while {[needs_repair] && $round < $eco_rounds} {
 
   # a repair that is not needed would trade slack for area and move cells
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $eco_slew_margin
   if {[worst_slack_over_corners max] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin
   }
@@ -73,4 +82,4 @@ while {[needs_repair] && $round < $eco_rounds} {
 }
 
 report_stage eco [list "rounds $round" "limit_violations [limit_violations]" \
-  "drc_markers [count_markers $reports/eco_drc.rpt]"]
+  [format "slew_in_hand_pct %.1f" [slew_in_hand]] "drc_markers [count_markers $reports/eco_drc.rpt]"]
