@@ -1,5 +1,11 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# a revision's own settings, read over the first revision's
+set ground_band_from {}
+if {[info exists ::env(TOP_REVISION)] && $::env(TOP_REVISION) ne ""} {
+  source $::env(TOP_REVISION)
+}
+
 read_lef $tech_lef
 foreach lef $cell_lefs {
   read_lef $lef
@@ -29,8 +35,19 @@ set bank_middle [expr {([$bank_box xMin] + [$bank_box xMax]) / 2.0 / $dbu}]
 set strap_m7_offset [expr {fmod($bank_middle - ($strap_m7_width + $strap_m7_spacing) / 2, $strap_m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width $strap_m7_width -spacing $strap_m7_spacing \
   -pitch $strap_m7_pitch -offset $strap_m7_offset
-add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
-  -pitch $mesh_pitch -offset [expr {$mesh_pitch / 4}]
+set mesh_first [expr {$mesh_pitch / 4}]
+if {$ground_band_from eq ""} {
+  add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset $mesh_first
+} else {
+  # pairs up to the band, then three VSS straps to each VDD strap. One slot is left empty between them,
+  # because the grid generator drops the first strap of a set that starts there
+  set mesh_pairs [expr {int(floor(($ground_band_from - $mesh_first) / $mesh_pitch))}]
+  add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing \
+    -pitch $mesh_pitch -offset $mesh_first -number_of_straps $mesh_pairs
+  add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch [expr {2 * $mesh_pitch}] \
+    -offset [expr {$mesh_first + ($mesh_pairs + 0.5) * $mesh_pitch}] -nets {VDD VSS VSS VSS}
+}
 # M9: a whole number of pitches to the bump pitch, a VDD strap centred under each VDD pad and a VSS strap
 # under each VSS pad half a bump pitch away, and one strap of the same rail each side within the pad;
 # a stripe offset places the centre of the first strap, VSS, counted from the core's west edge

@@ -2,6 +2,11 @@
 # spines and the column's origin are the first revision's, read from its floorplan
 set second_revision 1
 
+# the top row of VSS bumps (y = 450 um) is off the shorter die, so bank 7 draws its VSS current from the
+# row at y = 400 um, most of it along the M8 mesh; from 340 um up, the mesh gives three straps of every
+# four to VSS (bank 7 read 2.56% of VSS drop with pairs there, run 015)
+set ground_band_from 340.0
+
 # die, origin of bank 0 and every signal pin of the first revision's DEF, in database units
 proc read_first_revision {path} {
   global first_die first_origin first_pins dbu

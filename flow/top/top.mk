@@ -54,7 +54,7 @@ $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sha256
 pdn-top: $(TOP_BUILD)/pdn.odb
 
 $(TOP_BUILD)/pdn.sha256: $(TOP_BUILD)/floorplan.odb FORCE
-	$(call content_stamp,$(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl $(TOP_COMMON),,$(PNR_VERSION))
+	$(call content_stamp,$(TOP_BUILD)/floorplan.odb flow/top/pdn.tcl $(TOP_COMMON) $(TOP_REVISION),,$(PNR_VERSION))
 
 $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sha256
 	$(call top_stage,pdn)
