@@ -1117,6 +1117,11 @@ and M2 rails and M5 and M6 straps at a 5.4 um pitch, and M5 straps at a
 2.16 um pitch over each SRAM to reach its M4 supply pins. The M6 straps are
 the partition's supply pins for the top.
 
+On the second revision's die the top row of VSS bumps is lost, and bank 7
+draws its VSS current from the row at 400 um, mostly along M8. From 340 um
+up, that revision's M8 mesh therefore gives three straps of every four to
+VSS, in the repeated order VDD, VSS, VSS, VSS (run 015).
+
 Static IR drop is limited to 3% a rail, and the drops of the two levels add. It
 is shared out as 1.0% in a partition and 2.0% at the top, which at the typical
 0.7 V supply is 7 mV and 14 mV. Each SRAM is counted at 2 mW, which is about

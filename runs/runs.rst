@@ -196,3 +196,14 @@ passes through it is an estimate.
      - 0
      - 15,564
      - 014-second-revision
+   * - 015
+     - 0ffb9f1
+     - wib_bank_rev2
+     - routed, ECO, GDS, sign-off subset (electrical)
+     - +22.3
+     - 0
+     - +2.8 (FF)
+     - none
+     - 0
+     - 3,982
+     - 015-second-revision-ir-slew

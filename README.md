@@ -70,9 +70,12 @@ Open:
   backlog model at its small size; the RTL change, its bench tests and the full-size bound are next.
 - Mutant survivors: the top's 19 and 92 (the group queue's gaps) are not caught by the new bound's
   test, and the bank's 16 and 29 have no test. The mutant check cannot run while run `review` fails.
-- The second revision is not signed off: its grid study reads 2.56% of VSS drop at bank 7 against
-  2%, because the top row of VSS bumps no longer fits on the shorter die, and the partition's sign-off
-  subset misses the slew limit at one pin (run 014). No whole run of either second-revision level.
+- The second revision is not signed off. Its grid study reads 1.50% of VDD and 1.93% of VSS drop,
+  with 0.07% left in hand at banks 7 and 2, once the M8 mesh gives three straps of every four to VSS
+  from 340 um up (run 015). Run 014 read 2.56% of VSS at bank 7, because the top row of VSS bumps no
+  longer fits on the shorter die. The partition's electrical check passes (worst slew 0.298 ns against
+  0.32 ns) with 10% of each slew limit kept in hand by its ECO stage (run 015). No whole run of either
+  second-revision level, so sign-off's IR-drop check has not judged the new grid.
 - The top's GDS reaches up to 23 nm past its south and north edges (rows and tracks start on the die
   edge); `make views` reports it and the integration notes list it.
 - The release (both revisions signed off from one commit) is not reached.
