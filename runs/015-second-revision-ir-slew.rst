@@ -99,10 +99,33 @@ Hold WNS (FF)          +2.8 ps                             +2.8 ps
 Cells                  20,852                              20,857
 =====================  ==================================  ==================================
 
+Rebuilt top
+-----------
+
+``make gds-top-rev2 THREADS=4`` then built the top through GDS with the new grid and the rebuilt
+partition's views:
+
+===========================  ===============  ===============
+Stage                        Run 014          Run 015
+===========================  ===============  ===============
+Global route, WNS            -55.8 ps         +9.3 ps
+Global route, overflow       0 edges          1 edge
+Detailed route, WNS          -47.9 ps         -25.7 ps
+After ECO, WNS               +7.9 ps          +10.2 ps
+After ECO, hold WNS (FF)     +7.5 ps          +7.4 ps
+Router markers               0                0
+Cells                        111,631          108,975
+===========================  ===============  ===============
+
+The one edge over the router's reserve is a vertical edge at the east edge (x = 244 um,
+y = 202 um), one track over on a signal layer, away from the band. The band is on M8, which carries
+no signal.
+
 Not run
 -------
 
 No whole sign-off run of either level of the second revision, so sign-off's IR-drop check, which
-sinks a partition's current at the middle of each M6 strap, has not judged the new grid. The
-partition's slack and DRC subsets were not run again after the ECO change; the flow's slack is
-unchanged. The grid study loads the grid with the partitions' power alone.
+sinks a partition's current at the middle of each M6 strap, the top's DRC deck and LVS have not judged
+the new grid. The partition's slack and DRC subsets were not run again after the ECO change; the
+flow's slack is unchanged. The pin comparison and the frozen check were not run on the rebuilt top.
+The grid study loads the grid with the partitions' power alone.

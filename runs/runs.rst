@@ -207,3 +207,14 @@ passes through it is an estimate.
      - 0
      - 3,982
      - 015-second-revision-ir-slew
+   * - 015
+     - 1cebd74
+     - wib_top_rev2
+     - routed, ECO, GDS, grid study
+     - +10.2
+     - 0
+     - +7.4 (FF)
+     - 1 edge, 0 short
+     - 0
+     - 15,437
+     - 015-second-revision-ir-slew
