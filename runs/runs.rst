@@ -196,3 +196,25 @@ passes through it is an estimate.
      - 0
      - 15,564
      - 014-second-revision
+   * - 015
+     - 0ffb9f1
+     - wib_bank_rev2
+     - routed, ECO, GDS, sign-off subset (electrical)
+     - +22.3
+     - 0
+     - +2.8 (FF)
+     - none
+     - 0
+     - 3,982
+     - 015-second-revision-ir-slew
+   * - 015
+     - 1cebd74
+     - wib_top_rev2
+     - routed, ECO, GDS, grid study
+     - +10.2
+     - 0
+     - +7.4 (FF)
+     - 1 edge, 0 short
+     - 0
+     - 15,437
+     - 015-second-revision-ir-slew
