@@ -514,9 +514,9 @@ Known limits
    * - Limit
      - Figure
    * - Sign-off at the 1:2 outline
-     - Not signed off. The whole runs of 49d74e9 (run 013) pass every layout
-       check, and the bench's backlog test fails: the merge control's arrival
-       queue can overflow and lose a fill (design review BF-2 to BF-4).
+     - See the README's status for the whole runs of 0d275fe (run 016), which
+       follow the fix of the merge control's arrival queue (design review BF-2
+       to BF-5).
    * - IR drop at the 1:2 outline
      - 1.76% of VSS against 2% at the top (run 013).
    * - Layout beyond the outline

@@ -295,10 +295,15 @@ and may fall without a transfer.
 - the lane holds a park credit from its bank,
 - the enable bit of CTRL is set,
 - the core is out of reset,
-- fewer than eight cycles of parks and fills wait for the block's decision.
+- the block's backlog stays below its hold level.
 
-The last condition is taken from a register, so ready falls two cycles after
-the eighth waiting cycle and rises two cycles after fewer than eight wait.
+The backlog counts the cycles of parks and fills that wait for the block's
+decision, the idle cycles recorded between them, and the decision cycles that
+the parks already taken may still need: 2 for each such park, and 5 for one with two
+different unfilled miss IDs. The hold level is 40. The last condition is taken
+from a register, so ready falls two cycles after the backlog reaches the level
+and rises two cycles after it falls below. A burst of parks on one miss each, on
+every lane at once, stays below the level.
 With credits available, a lane accepts one park a cycle, and all eight lanes
 do so at once. A lane's six credits return about six cycles after their parks
 while the block decides each cycle's parks in the next cycle. Parks that the
@@ -607,9 +612,10 @@ Parks and fills
      - They may be released in either order (section Release rule). Late
        parks are released in the order in which they are placed.
    * - Parks and fills of many cycles waiting for the block
-     - When eight or more cycles of parks and fills wait to be placed, every
-       ``park<L>_ready`` falls, and rises again when fewer than eight wait
-       (section Park lanes).
+     - When the block's backlog reaches its hold level, every
+       ``park<L>_ready`` falls, and rises again once it is below (section Park
+       lanes). Fills are never held back, and none is lost, also while the
+       reinsertion ports give no credit.
    * - Reuse of a miss ID right after its fill
      - With the fill in cycle t, parks whose first valid cycle is t or earlier
        count that fill. Parks whose first valid cycle is t + 1 or later belong

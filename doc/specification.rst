@@ -1012,8 +1012,8 @@ channels and the strip above bank 7 carry wires only.
    * - West edge, 3.186 um wide
      - Lane registers and the lane's reset copy, each at its bank's height
    * - South-west corner, below bank 0
-     - The merge control, x 0 to 154.22 um and y 0 to 105.03 um, with its
-       own reset copy. It holds about 8,200 um² of cells and is sized for 50%
+     - The merge control, x 0 to 194.02 um and y 0 to 105.03 um, with its
+       own reset copy. It holds about 10,200 um² of cells and is sized for 50%
        fill.
    * - West spine, above the block
      - The flush pipe and the core reset synchronizer at mid height beside
@@ -1024,7 +1024,7 @@ channels and the strip above bank 7 carry wires only.
    * - North end
      - Register block and the ``axi_clk`` reset synchronizer
 
-The merge control is a dense block of about 59,000 cells with many short
+The merge control is a dense block of about 66,000 cells with many short
 internal nets, the ID table's lookups above all. Spread over a thin strip or up
 a spine its nets became long, and global route overflowed. It therefore keeps
 one near-square block in the south-west corner, against the west edge and
@@ -1196,17 +1196,18 @@ width the area over the height rounded down to the site grid, 245.484 um. The
 column of seven pitches and one partition, 7 x 47.52 + 42.39 = 375.03 um, ends
 5.40 um below the north edge, with its origin on the partitions' grid of
 1.728 x 2.16 um, at 110.16 um. The merge control takes the 105.03 um below the
-column less one channel, and its width, 154.224 um, is its cell area at 50%
-over that height. The east spine is the staging buffers' area at 60% over half
+column less one channel, and its width, 194.022 um, is its cell area at 50%
+over that height. It was 154.224 um wide before the arrival queue grew from 32
+to 200 entries (section RTL freeze). The east spine is the staging buffers' area at 60% over half
 the column's height, and the west spine takes the rest of the width.
 
-The top holds 107,757 cells after the ECO stage, 25,699 of them buffers, with
-15,272 um² of cell area, and 15.1% of the top's cells are SLVT. Global route
-leaves one edge above the router's reserve, none short of tracks. Detailed
-route leaves no violation, and one round of the ECO stage takes setup at the
-slow corner from -29.5 to +8.1 ps, with hold at +21.8 ps slow and +6.9 ps fast.
-The ``clk`` tree reaches the top's registers in 491 to 539 ps at the slow
-corner, and the ``axi_clk`` tree in 261 to 262 ps.
+The top holds 123,001 cells after the ECO stage, 33,662 of them buffers, with
+18,085 um² of cell area, and 15.0% of the top's cells are SLVT (flow build of
+f26b31e, run 016). Global route leaves no edge above the router's reserve.
+Detailed route leaves no violation, and two rounds of the ECO stage take setup
+at the slow corner from -24.7 to +10.1 ps, with hold at +12.0 ps slow and
++4.8 ps fast. The ``clk`` tree reaches the top's registers in 483 to 510 ps at
+the slow corner.
 
 The second revision keeps the width and takes 92% of the height on the row
 grid, 451.170 um, so 39.42 um go to the north. The column keeps its origin, and
@@ -1435,8 +1436,10 @@ below come from synthesis at the slow corner.
 
 The bank's count at 24 is of a bank with an earlier, larger flush comparator,
 and the top's count at 64 is of earlier RTL, so neither enters a sum. The top's
-count at 96 is that of the final RTL, of which the merge control and its tables
-take about 59,000 cells. A bank
+count at 96 is that of the RTL at freeze, of which the merge control and its
+tables took about 59,000 cells. The arrival queue's change after freeze (section
+RTL freeze) brings the top to 88,576 cells at synthesis, against the corrected
+plan of 83,400, within the size check's allowance of half as much again. A bank
 grows by about 50 cells a slot between 64 and 96, and at every size in the
 range it is about half of the planned 34,000 cells. The end of the range
 therefore comes nearest, and ``MISSES`` is 96, which makes ``SLOT_W`` 7. The
