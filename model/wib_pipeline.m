@@ -6,10 +6,14 @@ const
   entries: 4;
   park_depth: 1;
   walk_depth: 1;
-  arrival_depth: 1;
   late_depth: 1;
   return_delay: 4;
   drain_limit: 48;
+
+  -- the lanes are held while the hold count reaches the hold level; parks of one cycle, five decision
+  -- cycles each, may still arrive, and an arrival at a full queue is an error
+  hold_level: 5;
+  arrival_depth: hold_level + lanes * 5;
 
   -- make model runs a second copy with four micro-ops for the cycles around a merge, without killed
   -- parks and two fills in one cycle
@@ -20,7 +24,9 @@ const
   -- 6 splice through the end entry, 7 entry allocated on the edge the walker frees it, 8 parks decided
   -- without the fills in decision, 9 empty row keeps its walk credit, 10 return of a bank outside
   -- the release's set not taken off, 11 killed park on the slot of a release in the command register,
-  -- 12 late park without a ready slot ends the step instead of waiting for a later group
+  -- 12 late park without a ready slot ends the step instead of waiting for a later group, 13 late park
+  -- without late-queue room ends the step, 14 park on a new miss without a ready slot ends the step,
+  -- 15 further parks on two misses stay in the merge's group, 16 lanes held on queued arrivals alone
   fault: 0;
 
 type
@@ -725,6 +731,22 @@ begin
   end;
 end;
 
+-- queued arrivals, 2 a record in the record queues and 3 more a record on two different misses
+function hold_count(): 0..arrival_depth + lanes * park_depth * 5;
+var
+  n: 0..arrival_depth + lanes * park_depth * 5;
+begin
+  n := arrived;
+  for l: lane do
+    for p := 0 to park_depth - 1 do
+      if p < recorded[l] then
+        n := n + (pair_record(records[l][p]) ? 5 : 2);
+      endif;
+    end;
+  end;
+  return n;
+end;
+
 procedure clock(a0: arrival; a1: arrival; f: fill_pair);
 var
   -- fills in decision
@@ -757,8 +779,11 @@ var
   fresh: boolean;
   r: record_entry;
   pair_merge: boolean;
-  pair_deferred: boolean;
-  late_deferred: bank_set;
+  needs_new: bank_set;
+  late_short: bank_set;
+  slot_deferred: bank_set;
+  pair_later: bank_set;
+  deferred: bank_set;
   merge_now: boolean;
   merge_next: merge_command;
   lane_final: boolean;
@@ -773,7 +798,6 @@ var
   single_next: array [miss] of boolean;
   late_room: 0..late_depth;
   late_push: bank_set;
-  arrived_before: 0..arrival_depth;
   opened_arrival: boolean;
 
   -- releases
@@ -833,7 +857,6 @@ begin
   for l: lane do
     late_push[l] := false;
   end;
-  arrived_before := arrived;
   opened_arrival := false;
 
   -- fills in decision
@@ -917,23 +940,28 @@ begin
     block[l] := false;
     needs_slot[l] := false;
     rank[l] := earlier;
-    late_deferred[l] := false;
+    needs_new[l] := false;
+    late_short[l] := false;
+    slot_deferred[l] := false;
     undefine target[l];
     if pending[l] then
       r := records[l][0];
       if pair_step then
         block[l] := !pair_lane[l] | merged.valid;
       else
-        block[l] := pair_record(r) | (late_record(r) & late_before >= late_room);
+        block[l] := pair_record(r);
       endif;
       if late_record(r) then
         needs_slot[l] := true;
+        needs_new[l] := true;
+        late_short[l] := late_before >= late_room;
         late_before := late_before + 1;
       elsif single_record(r) then
         found_waiting := waiting[primary(r)];
         if found_waiting then
           target[l] := group_slot[primary(r)];
         else
+          needs_new[l] := true;
           -- the first lane of the step that names the miss takes the new slot for it
           fresh := true;
           for j: lane do
@@ -950,24 +978,37 @@ begin
         endif;
       elsif pair_lane[l] then
         needs_slot[l] := !waiting[r.id[0]] & !waiting[r.id[1]];
+        needs_new[l] := needs_slot[l];
       endif;
-      if needs_slot[l] then
+
+      -- a park that no step could decide before a release waits at the head of its queue for a later
+      -- group, since the release may wait on port credit while fills keep arriving
+      if !block[l] then
+        if ready_count = 0 & needs_new[l] then
+          slot_deferred[l] := late_record(r) ? fault != 12 : fault != 14;
+        endif;
+        if late_short[l] & fault != 13 then
+          slot_deferred[l] := true;
+        endif;
+      endif;
+      if needs_slot[l] & !slot_deferred[l] then
         if rank[l] < ready_count then
           target[l] := ordered[rank[l]];
-        elsif late_record(r) & !block[l] & ready_count = 0 & fault != 12 then
-          -- every slot may hold a waiting group, so the late park waits for a later group
-          late_deferred[l] := true;
         else
           block[l] := true;
         endif;
+      elsif late_short[l] & !slot_deferred[l] then
+        block[l] := true;
       endif;
       if !r.killed then
         earlier := earlier + 1;
       endif;
     endif;
   end;
-  cover "step ends for want of a ready slot" exists l: lane do pending[l] & needs_slot[l] & rank[l] >= ready_count end;
-  cover "late park waits for a later group" exists l: lane do late_deferred[l] end;
+  cover "step ends for want of a ready slot" exists l: lane do pending[l] & needs_slot[l] & !slot_deferred[l] & rank[l] >= ready_count end;
+  cover "late park deferred without a ready slot" exists l: lane do slot_deferred[l] & late_record(records[l][0]) & ready_count = 0 end;
+  cover "park on a new miss deferred without a ready slot" exists l: lane do slot_deferred[l] & !late_record(records[l][0]) end;
+  cover "late park deferred without late-queue room" exists l: lane do slot_deferred[l] & late_short[l] end;
 
   stop := bubble & fault != 4;
   for l: lane do
@@ -1000,11 +1041,16 @@ begin
       endif;
     endif;
   end;
-  pair_deferred := pair_merge & group_merged;
-  merge_now := pair_merge & !group_merged;
+  merge_now := pair_merge;
+  assert !merge_now | !group_merged "second merge in one group";
+
+  -- further parks on two misses leave the group with the merge's step
   for l: lane do
-    handled[l] := in_step[l] & !(pair_lane[l] & pair_deferred) & !late_deferred[l];
+    pair_later[l] := merge_now & pending[l] & !pair_lane[l] & pair_record(records[l][0]) & fault != 15;
+    deferred[l] := (in_step[l] & slot_deferred[l]) | pair_later[l];
+    handled[l] := in_step[l] & !deferred[l];
   end;
+  cover "further park on two misses leaves with the merge" merge_run = 0 | exists l: lane do pair_later[l] end;
   lane_final := active & (forall l: lane do !pending[l] | in_step[l] end) & !merge_now;
 
   -- park commands and table changes of the step
@@ -1252,12 +1298,12 @@ begin
   end;
   arrival_empty := !arrival_lanes[0] & !arrival_lanes[1] & f = no_fill;
 
-  -- records of the group that stay, a deferred pair or late park, meet the group's fills as it closes
+  -- deferred records of the group stay and meet the group's fills as it closes
   for l: lane do
     if handled[l] then
       pop_record(l);
     endif;
-    if in_step[l] then
+    if in_step[l] | pair_later[l] then
       done[l] := true;
     endif;
   end;
@@ -1317,12 +1363,14 @@ begin
     endif;
   endif;
   if !arrival_empty & !opened_arrival then
+    if arrived = arrival_depth then
+      error "arrival at a full arrival queue";
+    endif;
     arrivals[arrived].lanes := arrival_lanes;
     arrivals[arrived].fills := f;
     arrived := arrived + 1;
     cover "arrival waits for the decision" true;
   endif;
-  behind := arrived_before >= 1;
 
   -- banks
   for b: lane do
@@ -1486,6 +1534,14 @@ begin
       outstanding[j] := false;
     endif;
   end;
+
+  -- hold of the lanes from the next cycle
+  if fault = 16 then
+    behind := arrived >= 1;
+  else
+    behind := hold_count() >= hold_level;
+  endif;
+  cover "lanes held" behind;
 end;
 
 -- reference checks
@@ -1691,7 +1747,6 @@ ruleset a0: arrival; a1: arrival; f: fill_pair do
   rule "cycle"
     can_arrive(0, a0) & can_arrive(1, a1) & arriving(a0, a1) <= idle_count() & can_fill(f)
     & (merge_run = 0 | (a0 != killed_park & a1 != killed_park & f != fill_01))
-    & ((a0 = none & a1 = none & f = no_fill) | arrived < arrival_depth)
   ==>
   begin
     clock(a0, a1, f);
