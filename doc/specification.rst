@@ -1571,14 +1571,20 @@ The pipeline model follows the final RTL in the following.
 
 - Arrivals. The records and fills of a cycle form an arrival. Arrivals are
   decided in order, and one that comes while another is in decision waits in
-  the arrival queue. Ready is held low in the cycle after one waits.
+  the arrival queue. An arrival at a full arrival queue is an error.
+- Hold. The hold count is the number of queued arrivals plus 2 for every
+  record in the record queues and 3 more for each record on two different
+  unfilled misses. Ready is held low in the cycle after the count reaches the
+  hold level.
 - Steps. Lanes go in lane order. A park on two misses goes alone, as the first
-  lane left, and not in the cycle after a merge. Late parks need room in the
-  late queue. A lane that needs a slot takes the ready slot of its rank among
-  the step's parks that are not killed, one from each segment. A late park in
-  a step without a ready slot is deferred to a later group. No park is
-  decided two cycles after a merge, and at most one merge is decided for each
-  arrival.
+  lane left, and not in the cycle after a merge. A lane that needs a slot
+  takes the ready slot of its rank among the step's parks that are not killed,
+  one from each segment. A park that needs a slot in a step without a ready
+  slot, with every later lane that names the same new miss, and a late park
+  without room in the late queue are deferred to a later group. No park is
+  decided two cycles after a merge. In the step of a merge every further park
+  of the group on two different misses is deferred, and a second merge in one
+  group is an error.
 - Fills. The fills of an arrival are decided in the cycle after its last step,
   and an arrival of fills alone goes straight to the fill decision. A count is
   known at once unless the slot changed in the cycle before, other than by the
@@ -1618,10 +1624,12 @@ The pipeline model follows the final RTL in the following.
        corrections of the registered table writes, since the model keeps the
        tables current. A park is therefore never held for a lookup. The
        arrival queue's gaps, so an empty group for a held park opens only
-       when no arrival waits. Queues of one entry where the RTL has 32 (the
-       arrival queue, with fills kept out of a full queue), 16 (the late
-       queue) and 6 (the park queue). A second merge in one arrival, which
-       needs three miss IDs. Walker stalls, staging buffers, arbiter and
+       when no arrival waits. The hold counts a park's record from its own
+       cycle, since there are no lane registers, at a hold level of 5, so the
+       arrival queue holds 5 + 2 x 5 = 15 arrivals where the RTL holds 200.
+       Queues of one entry where the RTL has 16 (the late queue) and 6 (the
+       park queue). A second merge in one group, which needs three miss
+       IDs, so the check against it is not reached. Walker stalls, staging buffers, arbiter and
        output registers, so a splice while the walker streams, which the
        first pipeline model reached, is not reached. Killed entries in
        chains, parks killed in the queue and release tags. A freed entry is
@@ -1632,10 +1640,13 @@ Every case that the models were written for is reached in the pipeline model,
 among them a park and a release in one cycle, two releases in one cycle, a
 release taken at once by an idle walker, a merge into an empty row, a fill
 checked again after its count settles, a step that ends for want of a ready
-slot, a late park deferred while both slots hold waiting groups, parks held
-two cycles after a merge (merge run), a late park, releases
-from the release queue and from the late queue, a completed group that waits
-for its release and an arrival that waits for the decision.
+slot, a late park and a park on a new miss deferred without a ready slot, a
+late park deferred without room in the late queue, a further park on two
+misses deferred with the merge (merge run), parks held two cycles after a
+merge (merge run), a late park, releases from the release queue and from the
+late queue, a completed group that waits for its release, an arrival that
+waits for the decision and lanes held by the hold count. No state reached a
+full arrival queue.
 
 Each fault below, planted in the pipeline model by ``make model-faults``,
 makes it fail: a merge that keeps
@@ -1644,10 +1655,22 @@ cycles after a merge, an old end entry kept at a merge, a splice through an
 end entry, an entry allocated on the edge at which the walker frees it, parks
 decided without the fills in decision, an empty row that keeps its walk
 credit, a return of a bank outside a release's set that is not taken off, a
-killed park on the slot of a release in the command register, and a late park
-that ends its step for want of a slot instead of being deferred. A release in
+killed park on the slot of a release in the command register, a late park
+that ends its step for want of a slot instead of being deferred, and a late
+park pushed without room in the late queue. A release in
 the cycle after a merge decision would need a fifth micro-op or a third miss
-ID and is not planted. The message model's planted faults of the plan (a
+ID and is not planted.
+
+The rules of the RTL before commit f26b31e, planted by hand in the pipeline
+model, were run and not caught at this size, because its fills come only for
+outstanding misses and its walks never wait on port credit. A late park that
+waits for room in the late queue explored 785,918 states and lanes held on
+queued arrivals alone 838,656 states, with no error. A park on a new miss that
+waits for a ready slot (main run) and further parks on two misses kept in the
+merge's group (merge run) failed only on the cover of their own deferral. A
+later lane on the same new miss that is decided while the first lane is
+deferred explored the same 783,289 states as the model without it, so that
+case is not reached. The message model's planted faults of the plan (a
 filled ID bound to a merged group, and held parks that ignore fills or flushes
 or compare fills a cycle early or late) are planted by hand and were not run
 again with the rewrite.

@@ -31,7 +31,7 @@ $(MODEL_NAMES:%=model-%): model-%:
 
 # planted faults: each planted copy of a model must stop on an error, not on the time limit;
 # faults 4 and 7 of the pipeline model need the merge run
-PIPELINE_FAULTS := 1 2 3 5 6 8 9 10 11 12
+PIPELINE_FAULTS := 1 2 3 5 6 8 9 10 11 12 14
 MERGE_FAULTS := 4 7
 BACKLOG_FAULTS := 3
 

@@ -24,9 +24,11 @@ const
   -- 6 splice through the end entry, 7 entry allocated on the edge the walker frees it, 8 parks decided
   -- without the fills in decision, 9 empty row keeps its walk credit, 10 return of a bank outside
   -- the release's set not taken off, 11 killed park on the slot of a release in the command register,
-  -- 12 late park without a ready slot ends the step instead of waiting for a later group, 13 late park
-  -- without late-queue room ends the step, 14 park on a new miss without a ready slot ends the step,
-  -- 15 further parks on two misses stay in the merge's group, 16 lanes held on queued arrivals alone
+  -- 12 late park without a ready slot ends the step instead of waiting for a later group, 13 lane on a
+  -- new miss decided while the lane that would take its slot is deferred, 14 late park pushed without
+  -- late-queue room; rules of the RTL before f26b31e, planted by hand: 15 late park without late-queue
+  -- room ends the step, 16 park on a new miss without a ready slot ends the step, 17 further parks on
+  -- two misses stay in the merge's group, 18 lanes held on queued arrivals alone
   fault: 0;
 
 type
@@ -961,7 +963,6 @@ begin
         if found_waiting then
           target[l] := group_slot[primary(r)];
         else
-          needs_new[l] := true;
           -- the first lane of the step that names the miss takes the new slot for it
           fresh := true;
           for j: lane do
@@ -970,11 +971,14 @@ begin
                 fresh := false;
                 if rank[j] < ready_count then
                   target[l] := ordered[rank[j]];
+                elsif fault = 13 then
+                  target[l] := 0;
                 endif;
               endif;
             endif;
           end;
           needs_slot[l] := fresh;
+          needs_new[l] := fresh | fault != 13;
         endif;
       elsif pair_lane[l] then
         needs_slot[l] := !waiting[r.id[0]] & !waiting[r.id[1]];
@@ -985,9 +989,9 @@ begin
       -- group, since the release may wait on port credit while fills keep arriving
       if !block[l] then
         if ready_count = 0 & needs_new[l] then
-          slot_deferred[l] := late_record(r) ? fault != 12 : fault != 14;
+          slot_deferred[l] := late_record(r) ? fault != 12 : fault != 16;
         endif;
-        if late_short[l] & fault != 13 then
+        if late_short[l] & fault != 14 & fault != 15 then
           slot_deferred[l] := true;
         endif;
       endif;
@@ -997,7 +1001,8 @@ begin
         else
           block[l] := true;
         endif;
-      elsif late_short[l] & !slot_deferred[l] then
+      endif;
+      if late_short[l] & !slot_deferred[l] & fault != 14 then
         block[l] := true;
       endif;
       if !r.killed then
@@ -1046,7 +1051,7 @@ begin
 
   -- further parks on two misses leave the group with the merge's step
   for l: lane do
-    pair_later[l] := merge_now & pending[l] & !pair_lane[l] & pair_record(records[l][0]) & fault != 15;
+    pair_later[l] := merge_now & pending[l] & !pair_lane[l] & pair_record(records[l][0]) & fault != 17;
     deferred[l] := (in_step[l] & slot_deferred[l]) | pair_later[l];
     handled[l] := in_step[l] & !deferred[l];
   end;
@@ -1468,6 +1473,7 @@ begin
   end;
   for l: lane do
     if late_push[l] then
+      assert lates < late_depth "late park pushed to a full late queue";
       late_queue[lates].slot := target[l];
       late_queue[lates].lane := l;
       lates := lates + 1;
@@ -1536,7 +1542,7 @@ begin
   end;
 
   -- hold of the lanes from the next cycle
-  if fault = 16 then
+  if fault = 18 then
     behind := arrived >= 1;
   else
     behind := hold_count() >= hold_level;
