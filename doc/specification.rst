@@ -1504,9 +1504,8 @@ bank pipeline cycle by cycle. It runs twice, as a main run and as a merge run
 with a fourth micro-op for the cycles around a merge, which ``make model``
 makes from the same source. Each run is at the smallest size at which requests
 collide. ``make model`` runs all three, compiles included, and the backlog
-model of the planned rules below. The figures below
-were taken on a shared machine, those of the message model on 4 threads and
-those of the pipeline model on 3 threads.
+model of the planned rules below. The figures below are those of ``make
+model`` at commit 4aead14 on a shared machine, on 4 threads.
 
 .. list-table::
    :header-rows: 1
@@ -1522,20 +1521,20 @@ those of the pipeline model on 3 threads.
        3 micro-ops, park queues of 2, 5 entries a bank, walk lists of 2
      - 1,449,600
      - 7.4 million
-     - 159 s
+     - 164 s
    * - Pipeline, main run
      - 2 lanes and banks, 2 miss IDs, 2 slots in segments of one, 3
        micro-ops, park queues of 1, 4 entries a bank, walk lists of 1, an
        arrival queue of 1, a late queue of 1
-     - 839,990
-     - 4.1 million
-     - 203 s
+     - 783,289
+     - 3.8 million
+     - 186 s
    * - Pipeline, merge run
      - The main run with 4 micro-ops, 5 entries a bank and walk lists of 2,
        without killed parks and without two fills in one cycle
-     - 1,235,291
-     - 6.3 million
-     - 310 s
+     - 1,192,411
+     - 6.1 million
+     - 281 s
 
 Both models reduce the state space by symmetry over micro-ops. The message
 model also reduces over lanes, miss IDs and slots, and the pipeline model over
