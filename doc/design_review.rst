@@ -552,7 +552,8 @@ commit f26b31e, and BF-5 is that change's own review against the budgets.
        written into the queue. The block widens from 154.224 to 194.022 um,
        within the west spine and the column (210.006 um).
      - Synthesis: 88,576 cells (limit 125,100). The flow build of f26b31e
-       and the sign-off timing of the top, run 015
+       and the whole sign-off runs of 0d275fe, run 016 (top SIGNOFF PASS,
+       +10.6 ps setup, merge control 194.022 um wide)
 
 Survivors of the mutant check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -53,6 +53,11 @@ Synthesis gives 88,576 cells for the top (81,654 before), within the size check'
 floorplan script sizes the merge control's block from its cell area: 194.022 x 105.030 um, against
 154.224 um wide before, within the west spine and the column.
 
+.. image:: ../doc/images/wib_top.png
+   :width: 400
+
+The routed top of f26b31e's build (ECO stage), as signed off at 0d275fe.
+
 Build of f26b31e (``make gds-top THREADS=4``, the bank's build unchanged):
 
 =========================  ============  ============  ============  ============  ============
@@ -84,3 +89,42 @@ Own scripts on this build: scan shift through all 37 chains of the top and the 4
 check, the SLVT share (7.32% with the partitions), both clock trees and the top's floorplan check
 pass. A sign-off subset on this layout before the whole runs (``--only
 slack,electrical,ir,power,drc,lvs,routing``) passed slack 48 of 48, electrical and LVS.
+
+Whole runs at 0d275fe (``--record``). The bank's run (``signoff run signoff/wib_bank.toml -j 8``, about
+1 h) gives SIGNOFF PASS with 28 checks: +25.2 ps setup at SS, +7.1 ps hold, 0.69% IR drop, 17,271
+cells, mutants 28 of 30 and 19 of 20. Its layout is that of run 013, since the partition's RTL and flow
+are unchanged. The top's run (``signoff run signoff/wib_top.toml -j 12``, begun once the bank's had
+finished, about 2 h 40 min) reported::
+
+    PASS setup/func/SS: 0.010634 ns (at least 0), fill0_id[5] to u_fill_pipe.lane_id[5]$_SDFF_PP0_/D
+    PASS drop/VDD: 1.0194 % (at most 2), 7.14 mV at u_bank5 (126.603, 368.097)
+    PASS drop/VSS: 1.7579 % (at most 2), 12.3 mV at u_bank7 (126.603, 462.753)
+    PASS cells: 88280 cells (at most 1.251e+05), buffers and ties aside; 83400 planned
+    PASS all: 100 % (at least 85), 30 of 30 caught (0 others proved equivalent)
+    SIGNOFF PASS wib_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: slack 48 of 48, +10.6 ps setup and +4.5 ps hold, clocks (insertion 442 ps, skew 27 ps),
+the constraint audits, LVS, DRC, routing, power (224.8 mW on the workload at TT), levels and goals
+(die area 120,432 um2) pass. Excerpts of both reports are in ``runs/excerpts/``, and the figures in
+``runs/signoff.csv``.
+
+Flat timing on those extractions (``make check-flat``): +19.5 ps setup and +11.0 ps hold at SS,
++4.4 ps hold at FF in the functional mode, 1,110 of 292,688 drivers without parasitics (1,107
+unloaded, 3 unconnected, 0 unexplained).
+
+Before the whole runs, a CI trial of 28580a9 (the code of 0d275fe with the second revision's grid and
+ECO changes, which leave the first revision's layout byte-identical) on a clean clone with an empty
+HOME passed 20 of 20 steps in about 1 h 45 min.
+
+Second revision with the new RTL. ``make gds-rev2`` at 0db7770 built the partition (+22.3 ps setup,
++2.8 ps hold at FF after ECO) and the top (merge control 194.508 x 104.760 um, no overflow at global
+route, +8.3 ps setup and +4.3 ps hold at FF after one ECO round, no router marker). ``make
+pin-compare`` keeps every west, east and south pin and moves the 183 north pins by -39.42 um in order.
+The grid study reads 1.50% of VDD and 1.93% of VSS, as in run 015. The partition's whole run at
+9e74cd5 (``signoff run signoff/wib_bank_rev2.toml -j 6``) gives SIGNOFF PASS with 28 checks: +19.7 ps
+setup, +4.7 ps hold, 0.76% IR drop, worst slew 0.298 ns.
+
+Not run or still open: the second revision's top has no whole run; the bank's whole run drew two
+survivors without a test (0, a stuck bit of the free list's high entry, and 101, the constant of
+``map_count > 1``), besides survivor 16, which cannot be reached; the pipeline model checks the new
+rules only at a small size.

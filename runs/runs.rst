@@ -218,3 +218,58 @@ passes through it is an estimate.
      - 0
      - 15,437
      - 015-second-revision-ir-slew
+   * - 016
+     - f26b31e
+     - wib_top
+     - routed, ECO, GDS (flow build)
+     - +10.1
+     - 0
+     - +4.8 (FF)
+     - none
+     - 0
+     - 18,085
+     - 016-arrival-queue-closure
+   * - 016
+     - 0d275fe
+     - wib_bank
+     - whole sign-off run, SIGNOFF PASS
+     - +25.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 3,946
+     - 016-arrival-queue-closure
+   * - 016
+     - 0d275fe
+     - wib_top
+     - whole sign-off run, SIGNOFF PASS
+     - +10.6
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 18,085
+     - 016-arrival-queue-closure
+   * - 016
+     - 9e74cd5
+     - wib_bank_rev2
+     - whole sign-off run, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 3,982
+     - 016-arrival-queue-closure
+   * - 016
+     - 0db7770
+     - wib_top_rev2
+     - routed, ECO, GDS, grid study, pin comparison
+     - +8.3
+     - 0
+     - +4.3 (FF)
+     - none
+     - 0
+     - 18,042
+     - 016-arrival-queue-closure

@@ -8,101 +8,110 @@ to the issue queue, four micro-ops a cycle. The block is built in ASAP7 at 1.2 G
 
 ![routed top](doc/images/wib_top.png)
 
-The routed top at 1:2 (run 013, flow build of 85b61cf, the layout of 49d74e9): the merge-control
+The routed top at 1:2 (run 016, flow build of f26b31e, the layout of 0d275fe): the merge-control
 block in the south-west corner below the column, lane logic along the west edge, the eight partitions
 in one column and the staging buffers and arbiter in the east spine.
 
 ## Status
 
-The design is not signed off. The bench's backlog test finds that the merge control's arrival queue
-can overflow and lose a fill (design review BF-2 to BF-4), so run `review` fails, and with it the
-mutant, gate-level and coverage checks, which repeat every run. These stand in `signoff/pending`. The
-fix is a change of the merge control's decision rules; it is modelled (`model/wib_backlog.m`) and not
-yet in the RTL.
+The base revision is signed off at 1:2. Whole sign-off runs of both levels at 0d275fe (run 016,
+`--record`) give SIGNOFF PASS: the bank with 28 checks, the top with 29, `levels` included, with
+nothing in `signoff/pending`. The second revision is not signed off yet (Open below).
 
-The last whole sign-off runs are those of 49d74e9 (run 013, `--record`): SIGNOFF FAIL for the bank,
-whose coverage check stopped at run `review` before the coverage row was in `signoff/pending`
-(24 checks passed; bench, mutants and gate-level simulation open), and SIGNOFF FAIL for the top (24 checks passed; coverage failed likewise, and levels failed on the bank's FAIL; bench, mutants and gate-level simulation open). Every
-layout check passed at both levels. Later commits add the second revision's scripts, the hand-off
-views, the integration notes, a second overflow test, the backlog model and documents; they leave the
-RTL, the constraints and the base revision's flow unchanged. RTL freeze is declared at commit 05b915b
-with `MISSES` = 96 (specification, section RTL freeze); the die was floorplanned again at 1:2 within
-the frozen area, 245.484 x 490.590 um.
+The RTL was changed after freeze at f26b31e, with the bench's failing backlog and merge burst tests
+as its reason: the merge control's arrival queue could overflow and lose a fill (design review BF-2 to
+BF-4). Parks that would wait on a release are deferred, further parks on two misses leave a merge's
+step, the lanes are held on a weighted backlog at a hold level of 40, and the queue holds 200 arrivals
+(specification, sections Fill and merge control and RTL freeze). RTL freeze is declared at commit
+05b915b with `MISSES` = 96; the die is 245.484 x 490.590 um at 1:2 within the frozen area. Commits
+after 0d275fe merge the second revision's grid and ECO changes, which leave the first revision's
+layout byte-identical, bring the pipeline model to the new rules, and add documents and run records.
 
 Closed:
 
-- The top at about 1:2 (run 013): 245.484 x 490.590 um, with the merge control as one
-  154.224 x 105.030 um block in the south-west corner below the column, a stated departure from the
-  plan's rule that the top's logic sits in the spines, because the merge control routes only as a
-  compact block (run 005). The floorplan check measures the outline and the pin line of the second
-  revision and fails on bad cases of both.
+- The top at about 1:2: 245.484 x 490.590 um, with the merge control as one 194.022 x 105.030 um block
+  in the south-west corner below the column, a stated departure from the plan's rule that the top's
+  logic sits in the spines, because the merge control routes only as a compact block (run 005). The
+  block widened from 154.224 um with the larger arrival queue (run 016). The floorplan check measures
+  the outline and the pin line of the second revision and fails on bad cases of both.
+- The arrival queue is bounded (specification, section Backlog): the backlog, merge burst and
+  ports-without-credit tests pass, the deepest queue in any bench run is 48 of 200 (`make
+  queue-depth`), and the review run's eight parks a cycle are never held (run 016).
 - The core reset reaches each region through a register stage of its own, all released at one edge,
   so no reset path crosses the die in a cycle (design review LC-1). The bench's reset runs pass.
-- Layout of both levels at 49d74e9: setup and hold in both modes (top slack 48 of 48), IR drop (top
+- Layout of both levels at 0d275fe: setup and hold in both modes (top slack 48 of 48), IR drop (top
   1.02% of VDD and 1.76% of VSS, bank 0.69%), LVS, DRC, routing, clocks and the constraint audits, size
   and power pass in the sign-off runs; excerpts in `runs/excerpts/`.
-- Flat timing across the hierarchy from the sign-off extractions of 49d74e9: +9.4 ps setup and
-  +16.6 ps hold at SS, +6.7 ps hold at FF. Every driver without parasitics is sorted into a class,
+- Flat timing across the hierarchy from the sign-off extractions of 0d275fe: +19.5 ps setup and
+  +11.0 ps hold at SS, +4.4 ps hold at FF. Every driver without parasitics is sorted into a class,
   and the check fails on any driver outside the classes below (`make check-flat-unexplained`).
 
-  | class | meaning | drivers (extractions of 49d74e9) |
+  | class | meaning | drivers (extractions of 0d275fe) |
   |---|---|---|
-  | unloaded | the net holds its driver alone, so it was never routed: unused carry outputs (CON) of full adders and the port buffers on the unread AXI inputs (`s_axi_awaddr[1:0]`, `s_axi_araddr[1:0]`, `s_axi_wstrb`) | 1,095 |
-  | unconnected | an adder's carry output pin with no net at all, which the timer still counts as a driver | 2 |
+  | unloaded | the net holds its driver alone, so it was never routed: unused carry outputs (CON) of full adders and the port buffers on the unread AXI inputs (`s_axi_awaddr[1:0]`, `s_axi_araddr[1:0]`, `s_axi_wstrb`) | 1,107 |
+  | unconnected | an adder's carry output pin with no net at all, which the timer still counts as a driver | 3 |
   | unexplained | any other driver, or one whose net is only partly annotated | 0 |
-- The project's own scripts on the flow build of 85b61cf (the layout of 49d74e9): scan shift
-  through all 37 chains of the top and the four of the bank, the four-state reset check, the SLVT share
-  (6.92% with the partitions), both clock trees and the floorplan checks pass.
-- The one-cycle paths that the taller column stretches meet at placement and global route: lane 7's
-  record to its queue (+11.9 ps at global route), the park command to bank 7 (+42.3 ps), the fill
-  broadcast to lane 7 (+14.1 ps); fill to the first reinsertion stays 9 cycles.
+- The project's own scripts on the flow build of f26b31e (the layout of 0d275fe): scan shift through
+  all 37 chains of the top and the four of the bank, the four-state reset check, the SLVT share
+  (7.32% with the partitions), both clock trees and the floorplan checks pass (run 016).
+- The one-cycle paths that the taller column stretches meet at global route: lane 7's record to its
+  queue +49.4 ps, the park command to bank 7 +38.7 ps, the fill broadcast to lane 7 +80.4 ps; fill to
+  the first reinsertion stays 9 cycles (run 016).
 - A bound on a deferred late park (interface, section Release rule: sent by t + 18 after the fill
-  that returns its slot), checked in run `models`; the bank's survivor 10 has a test.
-- The second revision's scripts (run 014): partition 166.806 x 37.800 um at 65.94%, top
-  245.484 x 451.170 um, both routed with zero router markers (+22.3 and +7.9 ps after ECO), and
-  `make pin-compare` shows every west, east and south pin unmoved and the north pins 39.42 um lower in
-  order. Hand-off views (`make views`) and the integration notes (`doc/integration.rst`).
+  that returns its slot), checked in run `models`.
+- Mutants at f26b31e's RTL: the top's check caught 30 of 30 and 19 of 20 in control logic, and its one
+  survivor (102, a lost store in one entry of bank 5) is caught by case 8 of run `cases`, and in the
+  top's whole run at 0d275fe all 30 and all 20 are caught. The bank's survivor 29 is caught by a test
+  of run `cases` as well.
+- The second revision's scripts (run 014) and fixes (run 015): partition 166.806 x 37.800 um at
+  65.94%, top 245.484 x 451.170 um, `make pin-compare`, hand-off views (`make views`) and the
+  integration notes (`doc/integration.rst`).
 
 Open:
 
-- The arrival queue's overflow (design review BF-2 to BF-4). The planned rules (defer instead of
-  waiting, defer further merging parks, a weighted hold of the lanes, a queue of 160 entries) pass the
-  backlog model at its small size; the RTL change, its bench tests and the full-size bound are next.
-- Mutant survivors: the top's 19 and 92 (the group queue's gaps) are not caught by the new bound's
-  test. The top's 102 and the bank's 29 have tests in run `cases` (design review, section Bench
-  findings). The bank's 16, bit 7 of a chain count stuck at 0, cannot be caught: a chain keeps each
-  micro-op in an entry of its own and adds its end entry, so a count in a bank of 128 entries is at
-  most 127, and the park credits hold it lower (124 in the bank limits test). The mutant check has not
-  been run again with the new tests.
+- The bank's whole run at 0d275fe drew two survivors that have no test yet: 0, bit 0 of the free
+  list's high entry stuck at 0 (`wib_bank_free_list.sv:84`), and 101 in control logic, a constant
+  inverted in `map_count > 1` (`wib_bank_free_list.sv:77`). The run still passes its bars (28 of 30,
+  19 of 20). The bank's survivor 16, bit 7 of a chain count stuck at 0, cannot be caught: a chain keeps
+  each micro-op in an entry of its own and adds its end entry, so a count in a bank of 128 entries is
+  at most 127, and the park credits hold it lower (124 in the bank limits test). The top's earlier
+  survivors 19 and 92 changed the group queue's per-entry gap count-down, which f26b31e removed (the
+  head's gap counts down in its copy only), so they are no longer drawn; no test aims at the new gap
+  total.
+- The pipeline model follows the new decision rules at a small size (hold level 5, queue 15, no lane
+  registers and no recorded empty cycles); the queue's full-size bound rests on the derivation and the
+  bench, not on a model.
 - The second revision is not signed off. Its grid study reads 1.50% of VDD and 1.93% of VSS drop,
-  with 0.07% left in hand at banks 7 and 2, once the M8 mesh gives three straps of every four to VSS
-  from 340 um up (run 015). Run 014 read 2.56% of VSS at bank 7, because the top row of VSS bumps no
-  longer fits on the shorter die. The partition's electrical check passes (worst slew 0.298 ns against
-  0.32 ns) with 10% of each slew limit kept in hand by its ECO stage (run 015). No whole run of either
-  second-revision level, so sign-off's IR-drop check has not judged the new grid.
+  with 0.07% left in hand at banks 7 and 2 (run 015, and again on the build of 0db7770 with the new
+  RTL). The partition's whole run at 9e74cd5 gives SIGNOFF PASS (28 checks, +19.7 ps setup, +4.7 ps
+  hold, IR 0.76%; run 016). The second revision's top, rebuilt with the new RTL (+8.3 ps setup after
+  ECO, no overflow, no router marker, pins compared and kept), has no whole run, so sign-off's IR-drop
+  check has not judged its grid.
 - The top's GDS reaches up to 23 nm past its south and north edges (rows and tracks start on the die
   edge); `make views` reports it and the integration notes list it.
 - The release (both revisions signed off from one commit) is not reached.
 
-A CI trial of 45a24cd on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in about
-75 minutes; the commits after it change documents and run records only.
+A CI trial of 28580a9 on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in about
+1 h 45 min beside the sign-off runs; the commits after it change the pipeline model, documents and run
+records only.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.2 ps at sign-off (slack 48 of 48), +8.1 ps in the flow, +9.4 ps flat between registers | run 013, 49d74e9 |
-| hold at FF | met | bank +7.1 ps, top +6.6 ps at sign-off, +6.9 ps in the flow, +6.7 ps flat | run 013, 49d74e9 |
-| fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 013 |
-| sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 013 |
-| SLVT share | at most 28% of cells | bank 1.5%; top 15.1% of its own cells, 6.92% with the partitions | run 013, build of 85b61cf |
+| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.6 ps at sign-off (slack 48 of 48), +10.1 ps in the flow, +19.5 ps flat between registers | run 016, 0d275fe |
+| hold at FF | met | bank +7.1 ps, top +4.5 ps at sign-off, +4.8 ps in the flow, +4.4 ps flat | run 016, 0d275fe |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS | run 016, 0d275fe |
+| cells | planned 17,300 a bank, 83,400 top (specification's corrected plan) | bank 17,271, top 88,280 (sign-off count, at most 125,100) | run 016, 0d275fe |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 28 of 30, 19 of 20 | run 016, 0d275fe |
+| fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 016 |
+| sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 016 |
+| SLVT share | at most 28% of cells | bank 1.5%; top 15.0% of its own cells, 7.32% with the partitions | run 016, build of f26b31e |
 | partition starting utilization | 58% | 58.0% | 001 |
 | channels between partitions | at most 10 um | 5.13 um | run 013 |
-| outline, width to height | about 1:2 | 1:2.00 (245.484 x 490.590 um), the merge control in a block below the column instead of a spine | run 013 |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS | run 013, 49d74e9 |
-| router DRC | none | bank 0, top 0 | run 013 |
-| arrival queue | never overflows | overflows in the backlog test (design review BF-2) | run 013 |
-| cells | planned 17,300 a bank, 83,400 top (specification's corrected plan) | bank 17,271, top 81,090 (sign-off count, at most 125,100) | run 013 |
+| outline, width to height | about 1:2 | 1:2.00 (245.484 x 490.590 um), the merge control in a block below the column instead of a spine | run 016 |
+| router DRC | none | bank 0, top 0 | run 016 |
+| arrival queue | never overflows | at most 48 of 200 in the bench; bound derived in the specification | `make queue-depth`, run 016 |
 
 Figures through the SRAMs rest on their typical-only timing view and are estimates. Run records and
 the table of runs are in `runs/`.
