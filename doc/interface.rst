@@ -345,9 +345,11 @@ the block places it. It forms a group of its own and carries the ID of the
 fill that completed it, or its miss1 field when both fields are outside the
 table.
 
-The cycle in which the block places a park is not part of the interface. A fill
-that comes after a park's acceptance may therefore find the park placed or
-not, which decides whether the park merges two groups. The ports promise the
+A park is placed after every fill accepted before its acceptance cycle and,
+unless the block defers it, before the fills of that cycle. A deferred park
+meets the fills of its own cycle first. Beyond that the cycle of placement is
+not part of the interface, so a later fill may find the park placed or not,
+which decides whether the park merges two groups. The ports promise the
 following for every accepted park that is not killed:
 
 - it is sent exactly once, on one port, with its own payload and ROB index,
@@ -570,9 +572,10 @@ Parks and fills
    * - Case
      - Outcome
    * - A park and a fill of its miss in one cycle
-     - The fill counts for the park, whether the park is accepted in that cycle
-       or still waits for ready. If the park waits on no other unfilled miss,
-       it is sent as a late park with that fill's ID.
+     - The fill counts for the park. A park that still waits for ready counts
+       it before it is placed (next row). A park accepted in that cycle is
+       placed first, unless deferred, and joins or starts its miss's group,
+       for which the fill then counts.
    * - A park held off by ready while its miss fills
      - The fill counts for the park. The park becomes a late park, or joins the
        group of its other miss if that one is still waiting, and is sent with
@@ -587,9 +590,10 @@ Parks and fills
    * - A park on two misses in different groups
      - The two groups merge. Every micro-op of both then waits for every miss
        of both, and the merged group is released once, with the ID of the
-       fill that completes it. If either miss fills in the park's first valid
-       cycle or later before the park has been placed, nothing merges, and
-       the park joins the group of the miss that still waits.
+       fill that completes it. If either miss fills from the park's first
+       valid cycle up to the cycle before its acceptance, or in that cycle
+       when the park is deferred, nothing merges, and the park joins the group
+       of the miss that still waits.
    * - Parks on several lanes that each need a merge in one cycle
      - The lowest-numbered lane merges. Each of the others is placed after
        the fills of its own cycle, together with the parks of a later cycle,
@@ -601,9 +605,11 @@ Parks and fills
        parks of its cycle have made.
    * - A merge, a release and a park on one group in one cycle
      - A group that is completed by a fill takes no further park and no merge.
-       A park on one of its misses in the same cycle counts that fill and is
-       placed without the group. The banks receive the merge, the release and
-       the park in separate cycles, as in section Top-to-bank interface.
+       A park on one of its misses that is accepted in the fill's cycle and not
+       deferred is placed before the fill and joins the group, and any other
+       such park counts that fill and is placed without the group. The banks
+       receive the merge, the release and the park in separate cycles, as in
+       section Top-to-bank interface.
    * - A late park
      - It is sent once, with the ID of the fill that completed it, or with its
        miss1 field when both fields are outside the table. Fills that come after
