@@ -31,8 +31,8 @@ Miss IDs are 7 bits. ``MISSES`` is a parameter of the design, 96 within the
 range 24 to 96, and is read from the PARAM register. An ID at or above
 ``MISSES`` is outside the table. ROB indices count modulo 512, and at most
 256 micro-ops may be in flight, from the oldest parked or reinserted index to
-the newest. Index a is older than index b when ``(b - a) mod 512`` lies in 1
-to 255. Outside that window the age order is not defined, and the reinsertion
+the newest. Killed micro-ops do not count. Index a is older than index b when
+``(b - a) mod 512`` lies in 1 to 255. Outside that window the age order is not defined, and the reinsertion
 arbiter may then grant one port to two heads.
 
 
@@ -478,11 +478,12 @@ data and code until it is taken. The response code is OKAY (2'b00) or SLVERR
 
 The counters are ``clk``-domain registers and change while they are read. A
 read of OCCUPANCY<b> or STALL<b> returns a value that the counter held in one
-``clk`` cycle from 8 cycles before the acceptance of the read address up to the
-read's response. OCCUPANCY follows the bank's internal events, so it is exact
-only while bank b is quiet. A write to
-STALL<b> takes effect in one ``clk`` cycle between the acceptance of the write
-and the write's response, and the stall of that cycle is not counted.
+``clk`` cycle from 8 ``clk`` cycles before the ``axi_clk`` cycle that accepts
+the read address up to the ``clk`` cycle in which ``s_axi_rvalid`` rises.
+OCCUPANCY follows the bank's internal events, so it is exact only while bank b
+is quiet. A write to STALL<b> takes effect in one ``clk`` cycle from the
+``axi_clk`` cycle that accepts its second handshake up to the rise of
+``s_axi_bvalid``, and the stall of that cycle is not counted.
 
 When the enable bit is cleared, every ``park<L>_ready`` is low from the second
 ``clk`` cycle after the one in which ``s_axi_bvalid`` rises for that write. A
@@ -548,12 +549,14 @@ Let ``axi_rst_n`` fall in ``axi_clk`` cycle u and rise in cycle v.
      - Fall in cycle u as ``axi_rst_n`` falls. They rise no earlier than
        cycle v + 2 and no later than cycle v + 6.
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
-     - Low from cycle u + 2 until after the reset.
+     - Low from cycle u + 1 until after the reset.
    * - Transfer in progress
-     - Dropped. It gets no response.
+     - It gets no response. A write to STALL whose address and data have both
+       been accepted may still take effect.
    * - CTRL
-     - Returns to 0x1 by cycle u + 2. If the enable bit was clear, parks are
-       accepted again from then on.
+     - Returns to 0x1 by cycle u + 2. If the enable bit was clear, every
+       ``park<L>_ready`` whose lane holds a credit is high again from cycle
+       u + 3 while the backlog is below its hold level.
    * - Core traffic, OCCUPANCY, STALL
      - Not affected. Parks, fills, flushes and reinsertions continue, and the
        counters keep counting.
