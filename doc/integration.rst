@@ -232,9 +232,10 @@ Modes and scan
 
 The block has two modes, selected by ``scan_en``: ``func`` with ``scan_en`` at
 0, and ``shift`` with ``scan_en`` at 1 and both clocks at 100 MHz from the
-tester. Scan is full, except 35 flops at the top with an asynchronous clear
-(section Modes and scan of the specification). Chain k runs from
-``scan_in[k]`` to ``scan_out[k]``.
+tester. Shift leaves every register undefined, so a core reset and an AXI reset
+must follow it before ``func`` traffic. Scan is full, except 35 flops at the top
+with an asynchronous clear (section Modes and scan of the specification). Chain
+k runs from ``scan_in[k]`` to ``scan_out[k]``.
 
 .. list-table:: Scan chains of the build of 85b61cf
    :header-rows: 1

@@ -929,9 +929,10 @@ Modes and scan
 --------------
 
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
-clocks at 100 MHz from the tester). Scan is full. The chains run from
-``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is tied low in the RTL
-because the chains are stitched after synthesis.
+clocks at 100 MHz from the tester). Shift leaves every register undefined, so a
+core reset and an AXI reset must follow it before ``func`` traffic. Scan is
+full. The chains run from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is
+tied low in the RTL because the chains are stitched after synthesis.
 
 .. list-table:: Scan chains, K = 37
    :header-rows: 1
