@@ -218,9 +218,9 @@ and its release is not timed for hold.
        port holds 8 credits.
    * - ``axi_rst_n``
      - ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` fall with the
-       pin in cycle u, responses stop from cycle u + 2, and a transfer in
-       progress is dropped. CTRL returns to 0x1 by cycle u + 2, so parks are
-       enabled. Core traffic continues.
+       pin in cycle u, responses stop from cycle u + 1, and a transfer in
+       progress gets no response. CTRL returns to 0x1 by cycle u + 2, so parks
+       are enabled. Core traffic continues.
      - The ready outputs rise between ``axi_clk`` cycles v + 2 and v + 6 when
        the pin rises in cycle v.
 

@@ -918,8 +918,10 @@ register in the ``axi_clk`` domain keeps its value, and the AXI interface keeps
 working. A counter read while the core is in reset completes and returns 0.
 
 An AXI reset alone resets the AXI interface and the control register, whose
-enable bit returns to 1. An AXI transfer in progress is dropped. Core traffic
-continues, and parks are accepted while the enable bit reads 1.
+enable bit returns to 1. An AXI transfer in progress gets no response. A write
+to a stall counter whose address and data have both been accepted may still
+load the counter, because it has already been passed to the ``clk`` domain.
+Core traffic continues, and parks are accepted while the enable bit reads 1.
 
 The cycle-by-cycle behaviour of both resets at the ports is given in
 Corbelo-WIB interface, section Resets.
