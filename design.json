@@ -6,6 +6,7 @@
     "rtl/wib_clock_gate.sv",
     "rtl/wib_reset_sync.sv",
     "rtl/wib_reset_stage.sv",
+    "rtl/wib_shift_guard.sv",
     "rtl/wib_bank_entry_state.sv",
     "rtl/wib_bank_free_list.sv",
     "rtl/wib_bank_miss_table.sv",

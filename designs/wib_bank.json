@@ -5,6 +5,7 @@
     "rtl/wib_sram_128x64.sv",
     "rtl/wib_clock_gate.sv",
     "rtl/wib_reset_sync.sv",
+    "rtl/wib_shift_guard.sv",
     "rtl/wib_bank_entry_state.sv",
     "rtl/wib_bank_free_list.sv",
     "rtl/wib_bank_miss_table.sv",
@@ -34,6 +35,7 @@
       "rtl/wib_clock_gate.sv",
       "rtl/wib_reset_sync.sv",
       "rtl/wib_reset_stage.sv",
+      "rtl/wib_shift_guard.sv",
       "rtl/wib_axi_regs.sv",
       "rtl/wib_command_pipe.sv",
       "rtl/wib_fill_pipe.sv",

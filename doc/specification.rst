@@ -932,7 +932,9 @@ Modes and scan
 
 The modes are ``func`` (``scan_en`` = 0) and ``shift`` (``scan_en`` = 1, both
 clocks at 100 MHz from the tester). Shift leaves every register undefined, so a
-core reset and an AXI reset must follow it before ``func`` traffic. Scan is
+core reset and an AXI reset must follow it before ``func`` traffic. The RTL's
+assertions are off in ``shift`` and until the reset of their clock domain that
+follows it, and the guard that holds them off is not synthesized. Scan is
 full. The chains run from ``scan_in[k]`` to ``scan_out[k]``, and ``scan_out`` is
 tied low in the RTL because the chains are stitched after synthesis.
 

@@ -3,6 +3,7 @@ module wib_axi_regs
 (
   input  logic                          axi_clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // slave port
   input  logic                          s_axi_awvalid,
@@ -165,7 +166,19 @@ module wib_axi_regs
     end
   end
 
-  axi_commit_closed: assert property (@(posedge axi_clk) disable iff (!rst_n) !committing || (!s_axi_awready && !s_axi_wready));
-  axi_read_single: assert property (@(posedge axi_clk) disable iff (!rst_n) !(read_take) || (!read_held && !s_axi_rvalid));
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (axi_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  axi_commit_closed: assert property (@(posedge axi_clk) disable iff (assertions_off) !committing || (!s_axi_awready && !s_axi_wready));
+  axi_read_single: assert property (@(posedge axi_clk) disable iff (assertions_off) !(read_take) || (!read_held && !s_axi_rvalid));
+`endif
 
 endmodule

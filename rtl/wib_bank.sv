@@ -165,6 +165,7 @@ module wib_bank
   wib_bank_free_list u_free_list (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .take_count   (take_count),
     .first_entry  (first_entry),
     .second_entry (second_entry),
@@ -244,6 +245,7 @@ module wib_bank
   wib_bank_walker u_walker (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .release0       (cmd_rel0_q),
     .release0_found (release0_found),
     .release0_head  (release0_head),
@@ -321,14 +323,26 @@ module wib_bank
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   // rules the top guarantees
-  assert property (@(posedge clk) disable iff (!rst_n) !cmd_merge_valid || !(cmd_park_valid || cmd_rel0_valid || cmd_rel1_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) !cmd_merge_valid || (cmd_merge_from != cmd_merge_to));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_rel0_valid && cmd_rel1_valid) || (cmd_rel0_slot != cmd_rel1_slot));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_park_valid && cmd_rel0_valid) || (cmd_park_slot != cmd_rel0_slot));
-  assert property (@(posedge clk) disable iff (!rst_n) !(cmd_park_valid && cmd_rel1_valid) || (cmd_park_slot != cmd_rel1_slot));
+  assert property (@(posedge clk) disable iff (assertions_off) !cmd_merge_valid || !(cmd_park_valid || cmd_rel0_valid || cmd_rel1_valid));
+  assert property (@(posedge clk) disable iff (assertions_off) !cmd_merge_valid || (cmd_merge_from != cmd_merge_to));
+  assert property (@(posedge clk) disable iff (assertions_off) !(cmd_rel0_valid && cmd_rel1_valid) || (cmd_rel0_slot != cmd_rel1_slot));
+  assert property (@(posedge clk) disable iff (assertions_off) !(cmd_park_valid && cmd_rel0_valid) || (cmd_park_slot != cmd_rel0_slot));
+  assert property (@(posedge clk) disable iff (assertions_off) !(cmd_park_valid && cmd_rel1_valid) || (cmd_park_slot != cmd_rel1_slot));
 
   // the macro returns unknown data for a read of the address written on the same edge
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && (write_full || write_next_only) && (read_address == write_address)));
+  assert property (@(posedge clk) disable iff (assertions_off) !(read_enable && (write_full || write_next_only) && (read_address == write_address)));
+`endif
 
 endmodule

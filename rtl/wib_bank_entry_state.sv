@@ -85,7 +85,19 @@ module wib_bank_entry_state
   // a flush applied now also covers the entry just read, checked on the rob index from the macro
   assign read_killed = killed[read_entry] || (flush_valid && rob_killed(read_rob, flush_rob));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !read_valid || valid[read_entry]);
-  assert property (@(posedge clk) disable iff (!rst_n) !store || !valid[store_entry]);
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  assert property (@(posedge clk) disable iff (assertions_off) !read_valid || valid[read_entry]);
+  assert property (@(posedge clk) disable iff (assertions_off) !store || !valid[store_entry]);
+`endif
 
 endmodule

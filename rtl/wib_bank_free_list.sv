@@ -3,6 +3,7 @@ module wib_bank_free_list
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic [1:0]         take_count,
   output logic [ENTRY_W-1:0] first_entry,
@@ -157,9 +158,21 @@ module wib_bank_free_list
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   // a reserved entry is always ready when a park needs it
-  assert property (@(posedge clk) disable iff (!rst_n) ({1'b0, take_count} <= ({1'b0, low_count} + {1'b0, high_count})));
-  assert property (@(posedge clk) disable iff (!rst_n) ((free_map & freed_map) == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) !low_fill || !high_fill || ((low_pick & high_pick) == '0));
+  assert property (@(posedge clk) disable iff (assertions_off) ({1'b0, take_count} <= ({1'b0, low_count} + {1'b0, high_count})));
+  assert property (@(posedge clk) disable iff (assertions_off) ((free_map & freed_map) == '0));
+  assert property (@(posedge clk) disable iff (assertions_off) !low_fill || !high_fill || ((low_pick & high_pick) == '0));
+`endif
 
 endmodule

@@ -123,8 +123,20 @@ module wib_bank_park_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   // parks arrive only against credits
-  assert property (@(posedge clk) disable iff (!rst_n) !park_valid || (queued < held));
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || (queued != '0));
+  assert property (@(posedge clk) disable iff (assertions_off) !park_valid || (queued < held));
+  assert property (@(posedge clk) disable iff (assertions_off) !pop || (queued != '0));
+`endif
 
 endmodule

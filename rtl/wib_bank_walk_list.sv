@@ -83,8 +83,20 @@ module wib_bank_walk_list
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   // releases arrive only against walk credits
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || !empty);
-  assert property (@(posedge clk) disable iff (!rst_n) (stored + (PTR_W + 1)'(push0) + (PTR_W + 1)'(push1)) <= (PTR_W + 1)'(WALK_DEPTH));
+  assert property (@(posedge clk) disable iff (assertions_off) !pop || !empty);
+  assert property (@(posedge clk) disable iff (assertions_off) (stored + (PTR_W + 1)'(push0) + (PTR_W + 1)'(push1)) <= (PTR_W + 1)'(WALK_DEPTH));
+`endif
 
 endmodule

@@ -3,6 +3,7 @@ module wib_bank_walker
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               release0,
   input  logic               release0_found,
@@ -138,8 +139,20 @@ module wib_bank_walker
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_W'(STAGE_DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) in_chain == (chain_left != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_enable && !in_chain) || (start_count != '0));
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  assert property (@(posedge clk) disable iff (assertions_off) credits <= CREDIT_W'(STAGE_DEPTH));
+  assert property (@(posedge clk) disable iff (assertions_off) in_chain == (chain_left != '0));
+  assert property (@(posedge clk) disable iff (assertions_off) !(read_enable && !in_chain) || (start_count != '0));
+`endif
 
 endmodule

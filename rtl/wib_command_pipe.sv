@@ -3,6 +3,7 @@ module wib_command_pipe
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // commands decided in this cycle
   input  logic [BANKS-1:0]             next_park_valid,
@@ -135,12 +136,24 @@ module wib_command_pipe
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_checks
-    walk_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credits[b] <= WALK_W'(WALK_DEPTH));
-    walk_credit_cover: assert property (@(posedge clk) disable iff (!rst_n) WALK_W'(spent[b]) <= credits[b]);
-    empty_returns_expected: assert property (@(posedge clk) disable iff (!rst_n) expected[LATE-1][b] <= returned[b]);
+    walk_credit_bound: assert property (@(posedge clk) disable iff (assertions_off) credits[b] <= WALK_W'(WALK_DEPTH));
+    walk_credit_cover: assert property (@(posedge clk) disable iff (assertions_off) WALK_W'(spent[b]) <= credits[b]);
+    empty_returns_expected: assert property (@(posedge clk) disable iff (assertions_off) expected[LATE-1][b] <= returned[b]);
   end
 
-  release_slots_differ: assert property (@(posedge clk) disable iff (!rst_n) !(&release_valid) || (release_slot[0] != release_slot[1]));
+  release_slots_differ: assert property (@(posedge clk) disable iff (assertions_off) !(&release_valid) || (release_slot[0] != release_slot[1]));
+`endif
 
 endmodule

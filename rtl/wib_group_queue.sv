@@ -177,11 +177,23 @@ module wib_group_queue
   assign head_fill_valid = head_entry[2 * MISS_W +: 2];
   assign head_fill_id = head_entry[2 * MISS_W-1:0];
 
-  group_queue_head_copy: assert property (@(posedge clk) disable iff (!rst_n) !head_valid || (count == LEVEL_W'(DEPTH)) || (staged_valid && (staged_index == read_index)) || ((head_entry == entry[read_index]) && (head_gap <= gap[read_index])));
-  group_queue_push_offered: assert property (@(posedge clk) disable iff (!rst_n) !push || offer);
-  group_queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !push || (count < LEVEL_W'(DEPTH)) || pop);
-  group_queue_pop_valid: assert property (@(posedge clk) disable iff (!rst_n) !(pop || skip) || head_valid);
-  group_queue_skip_gap: assert property (@(posedge clk) disable iff (!rst_n) !skip || (head_gap != '0));
-  group_queue_gaps_held: assert property (@(posedge clk) disable iff (!rst_n) ($past(count) != '0) || (gap_total == '0));
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  group_queue_head_copy: assert property (@(posedge clk) disable iff (assertions_off) !head_valid || (count == LEVEL_W'(DEPTH)) || (staged_valid && (staged_index == read_index)) || ((head_entry == entry[read_index]) && (head_gap <= gap[read_index])));
+  group_queue_push_offered: assert property (@(posedge clk) disable iff (assertions_off) !push || offer);
+  group_queue_no_overflow: assert property (@(posedge clk) disable iff (assertions_off) !push || (count < LEVEL_W'(DEPTH)) || pop);
+  group_queue_pop_valid: assert property (@(posedge clk) disable iff (assertions_off) !(pop || skip) || head_valid);
+  group_queue_skip_gap: assert property (@(posedge clk) disable iff (assertions_off) !skip || (head_gap != '0));
+  group_queue_gaps_held: assert property (@(posedge clk) disable iff (assertions_off) ($past(count) != '0) || (gap_total == '0));
+`endif
 
 endmodule

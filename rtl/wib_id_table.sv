@@ -105,10 +105,22 @@ module wib_id_table
     assign slot[id] = row_slot;
   end
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   for (genvar w = 1; w < WRITES; w++) begin : g_write_checks
     for (genvar v = 0; v < w; v++) begin : g_pair
-      id_written_once: assert property (@(posedge clk) disable iff (!rst_n) !(write_valid[w] && write_valid[v]) || (write_id[w] != write_id[v]));
+      id_written_once: assert property (@(posedge clk) disable iff (assertions_off) !(write_valid[w] && write_valid[v]) || (write_id[w] != write_id[v]));
     end
   end
+`endif
 
 endmodule

@@ -1372,25 +1372,37 @@ module wib_merge_control
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   // one merge a group, since the further parks on two misses left with the merge's step
-  one_merge_a_group: assert property (@(posedge clk) disable iff (!rst_n) !merge_now || !group_merged);
+  one_merge_a_group: assert property (@(posedge clk) disable iff (assertions_off) !merge_now || !group_merged);
 
   // guarantees to the banks
-  merge_slots_differ: assert property (@(posedge clk) disable iff (!rst_n) !merge_valid || (merge_from != merge_to));
-  no_park_beside_merge: assert property (@(posedge clk) disable iff (!rst_n) !group_bubble || !(|park_valid));
-  no_release_beside_merge: assert property (@(posedge clk) disable iff (!rst_n) !merged_valid || !(|release_valid));
-  releases_differ: assert property (@(posedge clk) disable iff (!rst_n) !(&release_valid) || (release_slot[0] != release_slot[1]));
-  release_order: assert property (@(posedge clk) disable iff (!rst_n) !release_valid[1] || release_valid[0]);
+  merge_slots_differ: assert property (@(posedge clk) disable iff (assertions_off) !merge_valid || (merge_from != merge_to));
+  no_park_beside_merge: assert property (@(posedge clk) disable iff (assertions_off) !group_bubble || !(|park_valid));
+  no_release_beside_merge: assert property (@(posedge clk) disable iff (assertions_off) !merged_valid || !(|release_valid));
+  releases_differ: assert property (@(posedge clk) disable iff (assertions_off) !(&release_valid) || (release_slot[0] != release_slot[1]));
+  release_order: assert property (@(posedge clk) disable iff (assertions_off) !release_valid[1] || release_valid[0]);
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane_checks
-    park_apart_from_issued0: assert property (@(posedge clk) disable iff (!rst_n) !(park_valid[j] && issued_valid[0]) || (park_slot[j] != issued_slot[0]));
-    park_apart_from_issued1: assert property (@(posedge clk) disable iff (!rst_n) !(park_valid[j] && issued_valid[1]) || (park_slot[j] != issued_slot[1]));
-    park_slot_in_table: assert property (@(posedge clk) disable iff (!rst_n) !park_valid[j] || (park_slot[j] < SLOT_W'(MISSES)));
+    park_apart_from_issued0: assert property (@(posedge clk) disable iff (assertions_off) !(park_valid[j] && issued_valid[0]) || (park_slot[j] != issued_slot[0]));
+    park_apart_from_issued1: assert property (@(posedge clk) disable iff (assertions_off) !(park_valid[j] && issued_valid[1]) || (park_slot[j] != issued_slot[1]));
+    park_slot_in_table: assert property (@(posedge clk) disable iff (assertions_off) !park_valid[j] || (park_slot[j] < SLOT_W'(MISSES)));
   end
 
   for (genvar b = 0; b < LANES; b++) begin : g_credit_checks
-    release_credit_one: assert property (@(posedge clk) disable iff (!rst_n) !(release_valid[0] && release_banks[0][b]) || credit_one[b]);
-    release_credit_two: assert property (@(posedge clk) disable iff (!rst_n) !(release_valid[0] && release_valid[1] && release_banks[0][b] && release_banks[1][b]) || credit_two[b]);
+    release_credit_one: assert property (@(posedge clk) disable iff (assertions_off) !(release_valid[0] && release_banks[0][b]) || credit_one[b]);
+    release_credit_two: assert property (@(posedge clk) disable iff (assertions_off) !(release_valid[0] && release_valid[1] && release_banks[0][b] && release_banks[1][b]) || credit_two[b]);
   end
+`endif
 
 endmodule

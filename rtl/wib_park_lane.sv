@@ -207,7 +207,19 @@ module wib_park_lane
     end
   end
 
-  lane_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credits <= CREDIT_W'(PARK_DEPTH));
-  lane_ready_has_credit: assert property (@(posedge clk) disable iff (!rst_n) !park_ready || (credits != '0));
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  lane_credit_bound: assert property (@(posedge clk) disable iff (assertions_off) credits <= CREDIT_W'(PARK_DEPTH));
+  lane_ready_has_credit: assert property (@(posedge clk) disable iff (assertions_off) !park_ready || (credits != '0));
+`endif
 
 endmodule

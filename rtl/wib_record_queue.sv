@@ -270,10 +270,22 @@ module wib_record_queue
   assign head_present = count != '0;
   assign eligible_many = eligible > LEVEL_W'(1);
 
-  record_queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !in_valid || (count < LEVEL_W'(DEPTH)) || pop);
-  record_queue_pop_eligible: assert property (@(posedge clk) disable iff (!rst_n) !pop || (eligible != '0));
-  record_queue_open_has_record: assert property (@(posedge clk) disable iff (!rst_n) (eligible - LEVEL_W'(pop) + LEVEL_W'(open)) <= (count - LEVEL_W'(pop) + LEVEL_W'(in_valid)));
-  record_queue_held: assert property (@(posedge clk) disable iff (!rst_n) $countones(held) == int'(count));
-  record_queue_head_copy: assert property (@(posedge clk) disable iff (!rst_n) (count == '0) || ((head_miss0 == miss0[read_index]) && (head_miss1 == miss1[read_index]) && (head_unfilled0 == unfilled0[read_index]) && (head_unfilled1 == unfilled1[read_index])));
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  record_queue_no_overflow: assert property (@(posedge clk) disable iff (assertions_off) !in_valid || (count < LEVEL_W'(DEPTH)) || pop);
+  record_queue_pop_eligible: assert property (@(posedge clk) disable iff (assertions_off) !pop || (eligible != '0));
+  record_queue_open_has_record: assert property (@(posedge clk) disable iff (assertions_off) (eligible - LEVEL_W'(pop) + LEVEL_W'(open)) <= (count - LEVEL_W'(pop) + LEVEL_W'(in_valid)));
+  record_queue_held: assert property (@(posedge clk) disable iff (assertions_off) $countones(held) == int'(count));
+  record_queue_head_copy: assert property (@(posedge clk) disable iff (assertions_off) (count == '0) || ((head_miss0 == miss0[read_index]) && (head_miss1 == miss1[read_index]) && (head_unfilled0 == unfilled0[read_index]) && (head_unfilled1 == unfilled1[read_index])));
+`endif
 
 endmodule

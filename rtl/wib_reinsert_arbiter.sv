@@ -3,6 +3,7 @@ module wib_reinsert_arbiter
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // staging heads
   input  logic [BANKS-1:0]             head_valid,
@@ -159,14 +160,26 @@ module wib_reinsert_arbiter
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port_checks
-    port_credit_bound: assert property (@(posedge clk) disable iff (!rst_n) credits[p] <= CREDIT_W'(PORT_CREDITS));
-    port_send_credit: assert property (@(posedge clk) disable iff (!rst_n) !send[p] || open[p]);
-    port_grant_onehot: assert property (@(posedge clk) disable iff (!rst_n) (grant[p] & (grant[p] - 1'b1)) == '0);
+    port_credit_bound: assert property (@(posedge clk) disable iff (assertions_off) credits[p] <= CREDIT_W'(PORT_CREDITS));
+    port_send_credit: assert property (@(posedge clk) disable iff (assertions_off) !send[p] || open[p]);
+    port_grant_onehot: assert property (@(posedge clk) disable iff (assertions_off) (grant[p] & (grant[p] - 1'b1)) == '0);
   end
 
   for (genvar i = 0; i < BANKS; i++) begin : g_head_checks
-    head_single_port: assert property (@(posedge clk) disable iff (!rst_n) (grant_of_head[i] & (grant_of_head[i] - 1'b1)) == '0);
+    head_single_port: assert property (@(posedge clk) disable iff (assertions_off) (grant_of_head[i] & (grant_of_head[i] - 1'b1)) == '0);
   end
+`endif
 
 endmodule

@@ -227,7 +227,6 @@ module wib_release_queue
 
     assign miss[s] = row_miss;
 
-    release_set_once: assert property (@(posedge clk) disable iff (!rst_n) !(added[s] && waiting[s] && !taken[s]));
   end
 
   // late parks, packed behind the tail in lane order; every offered park that fits is written behind the
@@ -299,13 +298,29 @@ module wib_release_queue
     end
   end
 
-  pick_still_waiting0: assert property (@(posedge clk) disable iff (!rst_n) !pick_valid[0] || waiting[pick_slot[0]]);
-  pick_still_waiting1: assert property (@(posedge clk) disable iff (!rst_n) !pick_valid[1] || waiting[pick_slot[1]]);
-  picks_differ: assert property (@(posedge clk) disable iff (!rst_n) !(&pick_valid) || (pick_slot[0] != pick_slot[1]));
-  release_take_valid: assert property (@(posedge clk) disable iff (!rst_n) (pick_take & ~pick_valid) == '0);
-  late_take_valid: assert property (@(posedge clk) disable iff (!rst_n) (late_take & ~late_valid) == '0);
-  late_take_order: assert property (@(posedge clk) disable iff (!rst_n) !late_take[1] || late_take[0]);
-  late_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) late_pushed <= late_room);
-  late_push_offered: assert property (@(posedge clk) disable iff (!rst_n) (late_push & ~late_offer) == '0);
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  for (genvar s = 0; s < MISSES; s++) begin : g_slot_checks
+    release_set_once: assert property (@(posedge clk) disable iff (assertions_off) !(added[s] && waiting[s] && !taken[s]));
+  end
+
+  pick_still_waiting0: assert property (@(posedge clk) disable iff (assertions_off) !pick_valid[0] || waiting[pick_slot[0]]);
+  pick_still_waiting1: assert property (@(posedge clk) disable iff (assertions_off) !pick_valid[1] || waiting[pick_slot[1]]);
+  picks_differ: assert property (@(posedge clk) disable iff (assertions_off) !(&pick_valid) || (pick_slot[0] != pick_slot[1]));
+  release_take_valid: assert property (@(posedge clk) disable iff (assertions_off) (pick_take & ~pick_valid) == '0);
+  late_take_valid: assert property (@(posedge clk) disable iff (assertions_off) (late_take & ~late_valid) == '0);
+  late_take_order: assert property (@(posedge clk) disable iff (assertions_off) !late_take[1] || late_take[0]);
+  late_no_overflow: assert property (@(posedge clk) disable iff (assertions_off) late_pushed <= late_room);
+  late_push_offered: assert property (@(posedge clk) disable iff (assertions_off) (late_push & ~late_offer) == '0);
+`endif
 
 endmodule

@@ -210,14 +210,26 @@ module wib_slot_table
     end
   end
 
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
   for (genvar k = 0; k < SEGMENTS; k++) begin : g_segment_checks
-    ready_slot_not_free: assert property (@(posedge clk) disable iff (!rst_n) !ready_valid[k] || !free[ready_slot[k]]);
-    used_is_ready: assert property (@(posedge clk) disable iff (!rst_n) !used[k] || ready_valid[k]);
+    ready_slot_not_free: assert property (@(posedge clk) disable iff (assertions_off) !ready_valid[k] || !free[ready_slot[k]]);
+    used_is_ready: assert property (@(posedge clk) disable iff (assertions_off) !used[k] || ready_valid[k]);
   end
 
   for (genvar s = 0; s < MISSES; s++) begin : g_slot_checks
-    returned_not_free: assert property (@(posedge clk) disable iff (!rst_n) !returned[s] || !free[s]);
-    free_slot_empty: assert property (@(posedge clk) disable iff (!rst_n) !free[s] || count_zero[s]);
+    returned_not_free: assert property (@(posedge clk) disable iff (assertions_off) !returned[s] || !free[s]);
+    free_slot_empty: assert property (@(posedge clk) disable iff (assertions_off) !free[s] || count_zero[s]);
   end
+`endif
 
 endmodule

@@ -167,7 +167,19 @@ module wib_staging_buffer
     assign body_data[k] = entry_data;
   end
 
-  staging_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) !into_body || (body_count < LEVEL_W'(BODY)) || from_body);
-  staging_pop_valid: assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid);
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  staging_no_overflow: assert property (@(posedge clk) disable iff (assertions_off) !into_body || (body_count < LEVEL_W'(BODY)) || from_body);
+  staging_pop_valid: assert property (@(posedge clk) disable iff (assertions_off) !pop || head_valid);
+`endif
 
 endmodule

@@ -3,6 +3,7 @@ module wib_stall_counters
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
 
   // cycles with valid high and ready low, one register after the pins
   input  logic [BANKS-1:0]              stalled,
@@ -72,9 +73,21 @@ module wib_stall_counters
     end
   end
 
-  stall_write_single: assert property (@(posedge clk) disable iff (!rst_n) (write & (write - 1'b1)) == '0);
+`ifndef SYNTHESIS
+  // checks, at rest from a shift until the next reset
+  logic assertions_off;
+
+  wib_shift_guard u_shift_guard (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .assertions_off (assertions_off)
+  );
+
+  stall_write_single: assert property (@(posedge clk) disable iff (assertions_off) (write & (write - 1'b1)) == '0);
   for (genvar b = 0; b < BANKS; b++) begin : g_checks
-    stall_flags_match: assert property (@(posedge clk) disable iff (!rst_n) full[b] == bytes_full(stall_count[b]));
+    stall_flags_match: assert property (@(posedge clk) disable iff (assertions_off) full[b] == bytes_full(stall_count[b]));
   end
+`endif
 
 endmodule

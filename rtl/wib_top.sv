@@ -642,6 +642,7 @@ module wib_top
   wib_command_pipe u_command_pipe (
     .clk                (clk),
     .rst_n              (merge_reset_n),
+    .scan_en            (scan_en),
     .next_park_valid    (next_park_valid),
     .next_park_slot     (next_park_slot),
     .next_release_valid (next_release_valid),
@@ -1065,6 +1066,7 @@ module wib_top
   wib_reinsert_arbiter u_arbiter (
     .clk         (clk),
     .rst_n       (stage_reset_n),
+    .scan_en     (scan_en),
     .head_valid  (head_valid),
     .head_data   (head_data),
     .head_load   (head_load),
@@ -1089,6 +1091,7 @@ module wib_top
   wib_stall_counters u_stall_counters (
     .clk            (clk),
     .rst_n          (counter_reset_n),
+    .scan_en        (scan_en),
     .stalled        (stalled),
     .bank_occupancy (bank_occupancy),
     .write          (stall_write),
@@ -1100,6 +1103,7 @@ module wib_top
   wib_axi_regs u_axi_regs (
     .axi_clk          (axi_clk),
     .rst_n            (axi_reset_n),
+    .scan_en          (scan_en),
     .s_axi_awvalid    (s_axi_awvalid),
     .s_axi_awready    (s_axi_awready),
     .s_axi_awaddr     (s_axi_awaddr),

@@ -183,6 +183,8 @@ module wib_tb;
   bit                   axi_judging;
   bit                   core_fell;
   bit                   axi_fell;
+  bit                   core_undefined;
+  bit                   axi_undefined;
   int                   core_since_release;
   int                   axi_since_release;
   longint               rein_total;
@@ -265,6 +267,7 @@ module wib_tb;
   end
 
   always @(negedge axi_rst_n) begin
+    axi_undefined = 1'b0;
     axi_fell = 1'b1;
     enable_model = 1'b1;
     #(0.010);
@@ -290,9 +293,18 @@ module wib_tb;
     bit reset_start;
     bit in_reset;
     bit accepted [BANKS];
+    bit shift_end;
     edge_count++;
     reset_start = core_fell;
     core_fell = 1'b0;
+
+    // nothing is judged from a shift until the core reset, and the reinsertion ports at its first edge
+    // still show the shift
+    if (core_undefined && !reset_start) begin
+      return;
+    end
+    shift_end = core_undefined;
+    core_undefined = 1'b0;
     in_reset = reset_start || (rst_n !== 1'b1);
     if (in_reset) begin
       // a pulse that falls and rises between two edges is released by the edge that ends it
@@ -317,7 +329,7 @@ module wib_tb;
 
     // reinsertion ports
     for (int port = 0; port < PORTS; port++) begin
-      if (!judging) begin
+      if (!judging || shift_end) begin
         continue;
       end
       if ($isunknown(rein_valid[port])) begin
@@ -396,6 +408,11 @@ module wib_tb;
     bit reset_start;
     bit in_reset;
     axi_edge_count++;
+
+    // after a shift nothing is judged until the register interface reset
+    if (axi_undefined) begin
+      return;
+    end
     reset_start = axi_fell;
     axi_fell = 1'b0;
     in_reset = reset_start || (axi_rst_n !== 1'b1);
@@ -1021,6 +1038,61 @@ module wib_tb;
         lane_queue[lane].push_back(op);
       end
     end
+  endtask
+
+  // shift in mid-traffic leaves the registers undefined, and both resets bring the block back
+  task automatic run_shift();
+    longint parks_before;
+    longint reinserted_before;
+    begin_test("shift in mid-traffic, then both resets");
+    traffic_settings(70, 20, 8, 16, 6, 40, 5, 3, 10);
+    credit_delay_min = 1;
+    credit_delay_max = 8;
+    traffic_on = 1'b1;
+    steps(300);
+
+    // parks and fills stop with micro-ops inside, the register interface idle
+    traffic_on = 1'b0;
+    steps(20);
+    $display("SHIFT from cycle %0d with %0d micro-ops inside", edge_count + 1,
+             model.waiting_ops() + model.pending_outputs());
+    core_undefined = 1'b1;
+    axi_undefined = 1'b1;
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      scan_en = 1'b1;
+      for (int bit_index = 0; bit_index < SCAN_W; bit_index++) begin
+        scan_in[bit_index] = 1'($urandom_range(1));
+      end
+      step();
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    steps(20);
+
+    // both resets, then parks, fills and register accesses as after power-up
+    axi_reset_pulse(3);
+    core_reset_pulse(8);
+    expect_read(12'h004, 32'(MISSES));
+    expect_read(12'h000, 32'h1);
+    parks_before = park_total;
+    reinserted_before = rein_total;
+    traffic_on = 1'b1;
+    fork
+      begin
+        register_traffic(edge_count + 300, 150);
+      end
+    join_none
+    steps(400);
+    if (park_total == parks_before) begin
+      fail("no park accepted after the shift and both resets");
+    end
+    drain();
+    if (rein_total == reinserted_before) begin
+      fail("nothing reinserted after the shift and both resets");
+    end
+    check_counters(1'b1);
+    print_counts();
+    end_test();
   endtask
 
   // register interface reset in the middle of an axi_clk cycle
@@ -3610,6 +3682,8 @@ module wib_tb;
     axi_judging = 1'b0;
     core_fell = 1'b0;
     axi_fell = 1'b0;
+    core_undefined = 1'b0;
+    axi_undefined = 1'b0;
     core_since_release = 0;
     axi_since_release = 0;
     rein_total = 0;
@@ -3672,7 +3746,10 @@ module wib_tb;
       "workload": run_workload();
       "latency": run_latency();
       "random": run_random();
-      "reset_core": run_reset_core();
+      "reset_core": begin
+        run_reset_core();
+        run_shift();
+      end
       "reset_axi": run_reset_axi();
       "registers": run_registers();
       "review": begin
@@ -3692,6 +3769,7 @@ module wib_tb;
         run_hazards();
       end
       "hazards": run_hazards();
+      "shift": run_shift();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
