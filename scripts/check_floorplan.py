@@ -6,6 +6,18 @@ import re
 import sys
 from pathlib import Path
 
+# the specification's targets, held here rather than read from the settings under check
+PARTITION_UTILIZATION = 0.58
+REVISION_UTILIZATION = 0.66
+CHANNEL_LIMIT = 10.0
+REVISION_HEIGHT_SHARE = 0.92
+SCAN_BALANCE = 1.05
+SCAN_CHAINS = {"bank": {"clk": 4}, "top": {"clk": 4, "axi_clk": 1}}
+
+# bands of about 1:2, height over width of the top's die, and about 4:1, width over height of a partition's die
+OUTLINE_ASPECT = (1.8, 2.2)
+PARTITION_ASPECT = (3.5, 4.5)
+
 # highest layers a level may use
 LEVELS = {
     "bank": {"signal": "M6", "supply": "M6"},
@@ -259,8 +271,44 @@ def blocks(design, macros):
             if macros.get(component["master"], {}).get("class", "").startswith("BLOCK")}
 
 
+def second_revision(settings, level):
+    return settings.get("keep_first_width" if level == "bank" else "second_revision") == "1"
+
+
+def check_settings(report, settings, level):
+    """Every setting that carries a target, against the target."""
+
+    def held(name, passed, target, optional=False):
+        if optional and name not in settings:
+            return
+        value = setting(settings, name, float)
+        report.result("settings", passed(value), f"{name} {settings[name]}, {target}")
+
+    def within(low, high):
+        return lambda value: low - 1e-9 <= value <= high + 1e-9
+
+    if level == "bank":
+        if second_revision(settings, level):
+            held("target_utilization", within(0, REVISION_UTILIZATION),
+                 f"at most {100 * REVISION_UTILIZATION:.0f}% in the second revision")
+        else:
+            held("target_utilization", within(PARTITION_UTILIZATION, PARTITION_UTILIZATION),
+                 f"the partition's starting utilization of {100 * PARTITION_UTILIZATION:.0f}%")
+        held("utilization_limit", within(0, REVISION_UTILIZATION), f"at most {100 * REVISION_UTILIZATION:.0f}%", optional=True)
+        held("aspect_ratio", within(*PARTITION_ASPECT), f"width over height {PARTITION_ASPECT[0]} to {PARTITION_ASPECT[1]}")
+        held("scan_chains", lambda value: value == SCAN_CHAINS[level]["clk"], f"{SCAN_CHAINS[level]['clk']} chains", optional=True)
+        held("scan_imbalance", within(0, SCAN_BALANCE - 1), f"at most {100 * (SCAN_BALANCE - 1):.0f}%", optional=True)
+    else:
+        held("channel_width", within(0, CHANNEL_LIMIT), f"at most {CHANNEL_LIMIT:.0f} um between partitions")
+        held("channel_limit", within(0, CHANNEL_LIMIT), f"at most {CHANNEL_LIMIT:.0f} um between partitions")
+        for name in ("die_aspect", "die_aspect_min", "die_aspect_max"):
+            held(name, within(*OUTLINE_ASPECT), f"height over width {OUTLINE_ASPECT[0]} to {OUTLINE_ASPECT[1]}",
+                 optional=name != "die_aspect")
+        held("revision_height_share", within(REVISION_HEIGHT_SHARE, REVISION_HEIGHT_SHARE),
+             f"the second revision's {100 * REVISION_HEIGHT_SHARE:.0f}% of the height")
+
+
 def check_utilization(report, design, macros, settings):
-    target = setting(settings, "target_utilization", float)
     margin = setting(settings, "core_margin", float)
     units = design["units"]
     x1, y1, x2, y2 = design["die"]
@@ -276,12 +324,23 @@ def check_utilization(report, design, macros, settings):
         else:
             cells += width * height
     utilization = cells / (core_area - block_area)
-    report.result("utilization", abs(utilization - target) <= 0.01,
-                  f"{100 * utilization:.2f}% of the core outside the macros at the floorplan, target {100 * target:.0f}% within a point")
-    if "utilization_limit" in settings:
-        limit = setting(settings, "utilization_limit", float)
-        report.result("utilization limit", utilization <= limit,
-                      f"{100 * utilization:.2f}% of the core outside the macros at the floorplan, at most {100 * limit:.0f}%")
+    if second_revision(settings, "bank"):
+        report.result("utilization limit", utilization <= REVISION_UTILIZATION,
+                      f"{100 * utilization:.2f}% of the core outside the macros at the floorplan, "
+                      f"at most {100 * REVISION_UTILIZATION:.0f}%")
+    else:
+        report.result("utilization", abs(utilization - PARTITION_UTILIZATION) <= 0.01,
+                      f"{100 * utilization:.2f}% of the core outside the macros at the floorplan, "
+                      f"target {100 * PARTITION_UTILIZATION:.0f}% within a point")
+
+
+def check_aspect(report, design):
+    x1, y1, x2, y2 = design["die"]
+    width = (x2 - x1) / design["units"]
+    height = (y2 - y1) / design["units"]
+    low, high = PARTITION_ASPECT
+    report.result("partition aspect", low <= width / height <= high,
+                  f"die {width:.3f} x {height:.3f} um, {width / height:.2f}:1, allowed {low}:1 to {high}:1")
 
 
 def check_keepouts(report, design, macros, settings):
@@ -521,27 +580,45 @@ def trace_chains(design, macros):
     return chains
 
 
-def check_chains(report, design, macros, settings, chain_report):
-    wanted = setting(settings, "scan_chains", int)
-    limit = setting(settings, "scan_imbalance", float)
+def balanced(lengths):
+    return bool(lengths) and min(lengths) > 0 and max(lengths) <= SCAN_BALANCE * min(lengths)
+
+
+def spread(lengths):
+    if not lengths or min(lengths) == 0:
+        return f"{len(lengths)} chains"
+    return (f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} registers, "
+            f"the longest {100 * (max(lengths) / min(lengths) - 1):.2f}% over the shortest")
+
+
+def check_chain_report(report, chain_report, level):
+    path = Path(chain_report)
+    if not path.exists():
+        raise CheckError(f"no chain report {chain_report}")
+    lengths = {}
+    for match in re.finditer(r"^chain \d+ clock (\S+) length (\d+)", path.read_text(), re.M):
+        lengths.setdefault(match.group(1), []).append(int(match.group(2)))
+    wanted = SCAN_CHAINS[level]
+    for clock in sorted(set(wanted) | set(lengths)):
+        found = lengths.get(clock, [])
+        report.result("scan chains", len(found) == wanted.get(clock, 0) and balanced(found),
+                      f"report: {clock} has {spread(found)}, {wanted.get(clock, 0)} expected")
+
+
+def check_chains(report, design, macros, chain_report):
     if chain_report is not None:
-        path = Path(chain_report)
-        if not path.exists():
-            raise CheckError(f"no chain report {chain_report}")
-        lengths = [int(match.group(1)) for match in re.finditer(r"^chain \d+ clock \S+ length (\d+)", path.read_text(), re.M)]
-        imbalance = (max(lengths) - min(lengths)) / max(lengths) if lengths else 1.0
-        report.result("scan chains", len(lengths) == wanted and imbalance <= limit,
-                      f"report: {len(lengths)} chains of {min(lengths, default=0)} to {max(lengths, default=0)} registers, {100 * imbalance:.2f}% apart")
+        check_chain_report(report, chain_report, "bank")
     if not design["nets"]:
         report.result("scan chains", chain_report is None, "the DEF has no nets to trace")
         return
+    wanted = SCAN_CHAINS["bank"]["clk"]
     chains = trace_chains(design, macros)
     registers = sum(1 for component in design["components"].values() if component["master"].startswith("SDF"))
     complete = [length for length, ended in chains.values() if ended]
     on_chains = sum(complete)
-    imbalance = (max(complete) - min(complete)) / max(complete) if complete else 1.0
-    report.result("scan chains", len(complete) == wanted and len(chains) == wanted and imbalance <= limit and on_chains == registers,
-                  f"traced: {len(complete)} of {len(chains)} chains reach their scan_out, {on_chains} of {registers} scan registers, {100 * imbalance:.2f}% apart")
+    report.result("scan chains", len(complete) == wanted and len(chains) == wanted and balanced(complete) and on_chains == registers,
+                  f"traced: {len(complete)} of {len(chains)} reach their scan_out, {spread(complete)}, "
+                  f"{on_chains} of {registers} scan registers")
 
 
 def check_top(report, design, scan_design, macros, settings):
@@ -551,13 +628,10 @@ def check_top(report, design, scan_design, macros, settings):
     height = y2 - y1
     width = x2 - x1
     count = setting(settings, "bank_count", int)
-    limit = setting(settings, "channel_limit", float)
-    share = setting(settings, "revision_height_share", float)
     clearance = setting(settings, "pin_corner_clearance", float)
 
     # outline about 1:2, width to height
-    low = setting(settings, "die_aspect_min", float)
-    high = setting(settings, "die_aspect_max", float)
+    low, high = OUTLINE_ASPECT
     aspect = height / width
     report.result("outline", low <= aspect <= high,
                   f"die {width / units:.3f} x {height / units:.3f} um, 1:{aspect:.2f}, allowed 1:{low} to 1:{high}")
@@ -581,8 +655,8 @@ def check_top(report, design, scan_design, macros, settings):
     channels = [(boxes[index + 1][1] - boxes[index][3]) / units for index in range(count - 1)]
     ordered = all(channel > 0 for channel in channels)
     report.result("partition order", ordered, "bank 0 at the south, each above the one before" if ordered else f"channels {channels}")
-    report.result("channels", ordered and max(channels) <= limit,
-                  f"{min(channels):.3f} to {max(channels):.3f} um between partitions, limit {limit:.1f} um")
+    report.result("channels", ordered and max(channels) <= CHANNEL_LIMIT,
+                  f"{min(channels):.3f} to {max(channels):.3f} um between partitions, limit {CHANNEL_LIMIT:.1f} um")
     west = (boxes[0][0] - x1) / units
     east = (x2 - boxes[0][2]) / units
     report.result("spines", west > 0 and east > 0, f"west spine {west:.3f} um, east spine {east:.3f} um")
@@ -619,14 +693,14 @@ def check_top(report, design, scan_design, macros, settings):
     row = round(macros_site_height(macros, design) * units)
     if row <= 0:
         raise CheckError("no row height in the cell LEFs")
-    second = settings.get("second_revision") == "1"
+    second = second_revision(settings, "top")
     first_height = height
     if second:
         frozen_area = setting(settings, "die_area", float)
         aspect_set = setting(settings, "die_aspect", float)
         first_height = round(((frozen_area * aspect_set) ** 0.5 * units + 1e-6 * units) // row * row)
     middle = y1 + first_height / 2
-    revision_height = (share * first_height + 1e-6 * units) // row * row
+    revision_height = (REVISION_HEIGHT_SHARE * first_height + 1e-6 * units) // row * row
     if second and revision_height != height:
         raise CheckError(f"die height {height / units:.3f} um, not the second revision's {revision_height / units:.3f} um")
     # placement drops the regions, so they come from the DEF of the floorplan's scan netlist
@@ -724,20 +798,24 @@ def main():
         settings = read_settings(arguments.settings)
         macros = read_lefs(arguments.lef)
         placed = read_def(arguments.placed)
+        check_settings(report, settings, arguments.level)
         if arguments.level == "bank":
             if not arguments.scan_def:
                 raise CheckError("the bank's utilization needs --scan-def")
             check_utilization(report, read_def(arguments.scan_def), macros, settings)
+            check_aspect(report, placed)
             check_keepouts(report, placed, macros, settings)
             check_pins(report, placed, settings)
             check_macros(report, placed, macros, settings)
             check_layers(report, placed, settings, arguments.level)
-            check_chains(report, placed, macros, settings, arguments.chains)
+            check_chains(report, placed, macros, arguments.chains)
         else:
             if not arguments.scan_def:
                 raise CheckError("the top's utilization needs --scan-def")
             check_top(report, placed, read_def(arguments.scan_def), macros, settings)
             check_layers(report, placed, settings, arguments.level)
+            if arguments.chains:
+                check_chain_report(report, arguments.chains, arguments.level)
     except (CheckError, OSError, ValueError, KeyError, IndexError, AttributeError) as error:
         print(f"FAIL input: {error}")
         return 1
