@@ -36,7 +36,7 @@ step equiv-bad make equiv-bad
 # floorplan and scan targets
 step floorplan-bank make check-floorplan-bank
 step floorplan-top make check-floorplan-top
-step floorplan-bad make check-floorplan-bad
+step floorplan-bad make check-floorplan-bad check-floorplan-top-bad
 step floorplan-rev2-bad make check-floorplan-bank-rev2-bad check-floorplan-top-rev2-bad
 step pin-compare-bad make pin-compare-bad
 

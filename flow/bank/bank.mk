@@ -165,13 +165,32 @@ check-floorplan-bank: $(BANK_BUILD)/place.odb
 	$(BANK_CHECK) --scan-def $(BANK_BUILD)/scan.def --def $(BANK_BUILD)/place.def \
 	  --chains $(BANK_BUILD)/reports/scan_chains.txt
 
-# the check must reject the faults planted in the bad case
+# bad cases, each NAME:RULE with dots for spaces in the rule. The check reads tests/cases/NAME.def, with
+# NAME.tcl over the level's settings and NAME.chains as its chain report where they exist, and must fail
+# the case at its rule
+# $(call floorplan_bad,CHECK,SETTINGS,CASES)
+define floorplan_bad
+	@mkdir -p $(BUILD)
+	@for entry in $(3); do \
+	  name=$${entry%%:*}; rule=$${entry#*:}; rule=$${rule//./ }; case=tests/cases/$$name.def; \
+	  settings="$(2)"; chains=; \
+	  [ -f tests/cases/$$name.tcl ] && settings="$$settings tests/cases/$$name.tcl"; \
+	  [ -f tests/cases/$$name.chains ] && chains="--chains tests/cases/$$name.chains"; \
+	  if $(call $(1),$$settings) --scan-def $$case --def $$case $$chains > $(BUILD)/$$name.txt 2>&1; then \
+	    echo "check_floorplan.py passed $$case"; exit 1; \
+	  elif grep -q "^FAIL $$rule:" $(BUILD)/$$name.txt; then \
+	    echo "check_floorplan.py rejected $$case at rule $$rule, as it should"; \
+	  else \
+	    cat $(BUILD)/$$name.txt; echo "check_floorplan.py rejected $$case, but not at rule $$rule"; exit 1; \
+	  fi; \
+	done
+endef
+
+# a floorplan with faults at every rule, and settings that start the partition at 62%
+BANK_BAD_CASES := bank_floorplan_bad:keep-outs bank_utilization_bad:settings
+
 check-floorplan-bad:
-	@if $(BANK_CHECK) --scan-def tests/cases/bank_floorplan_bad.def --def tests/cases/bank_floorplan_bad.def; then \
-	  echo "check_floorplan.py passed a bad floorplan"; exit 1; \
-	else \
-	  echo "check_floorplan.py rejected the bad floorplan, as it should"; \
-	fi
+	$(call floorplan_bad,bank_check,$(BANK_SETTINGS),$(BANK_BAD_CASES))
 
 # second revision: the same netlist in a partition reshaped for the shorter column, in a build folder of
 # its own; each target runs the first revision's with the revision's settings
@@ -188,14 +207,4 @@ BANK_REV2_BAD_CASES := bank_short_bad:keep-outs bank_dense_bad:utilization.limit
 .PHONY: check-floorplan-bank-rev2-bad
 
 check-floorplan-bank-rev2-bad:
-	@mkdir -p $(BUILD)
-	@for entry in $(BANK_REV2_BAD_CASES); do \
-	  case=tests/cases/$${entry%%:*}.def; rule=$${entry#*:}; rule=$${rule//./ }; \
-	  if $(call bank_check,flow/bank/settings.tcl flow/bank/rev2.tcl) --scan-def $$case --def $$case > $(BUILD)/$${entry%%:*}.txt 2>&1; then \
-	    echo "check_floorplan.py passed $$case"; exit 1; \
-	  elif grep -q "^FAIL $$rule:" $(BUILD)/$${entry%%:*}.txt; then \
-	    echo "check_floorplan.py rejected $$case at rule $$rule, as it should"; \
-	  else \
-	    cat $(BUILD)/$${entry%%:*}.txt; echo "check_floorplan.py rejected $$case, but not at rule $$rule"; exit 1; \
-	  fi; \
-	done
+	$(call floorplan_bad,bank_check,flow/bank/settings.tcl flow/bank/rev2.tcl,$(BANK_REV2_BAD_CASES))

@@ -166,20 +166,13 @@ check-floorplan-top: $(TOP_BUILD)/place.odb
 	$(TOP_CHECK) --scan-def $(TOP_BUILD)/scan.def --def $(TOP_BUILD)/place.def
 
 # the check is seen to reject a top with a wide channel, a partition out of the column and misplaced pins,
-# an outline far from 1:2, and a pin below 92% of the height but above the pin line
-TOP_BAD_CASES := top_floorplan_bad:channels top_outline_bad:outline top_pin_line_bad:pin.heights
+# an outline far from 1:2, a pin below 92% of the height but above the pin line, settings that build 11 um
+# channels under a 12 um limit, and core chains 5.2% apart
+TOP_BAD_CASES := top_floorplan_bad:channels top_outline_bad:outline top_pin_line_bad:pin.heights \
+  top_channels_bad:settings top_chains_bad:scan.chains
 
 check-floorplan-top-bad:
-	@for entry in $(TOP_BAD_CASES); do \
-	  case=tests/cases/$${entry%%:*}.def; rule=$${entry#*:}; \
-	  if $(TOP_CHECK) --scan-def $$case --def $$case > $(BUILD)/$${entry%%:*}.txt 2>&1; then \
-	    echo "check_floorplan.py passed $$case"; exit 1; \
-	  elif grep -q "^FAIL $$rule:" $(BUILD)/$${entry%%:*}.txt; then \
-	    echo "check_floorplan.py rejected $$case at rule $$rule, as it should"; \
-	  else \
-	    cat $(BUILD)/$${entry%%:*}.txt; echo "check_floorplan.py rejected $$case, but not at rule $$rule"; exit 1; \
-	  fi; \
-	done
+	$(call floorplan_bad,top_check,$(TOP_SETTINGS),$(TOP_BAD_CASES))
 
 # grid study: the drop of each rail with the partitions' power alone, from the power grid's DEF; a design
 # aid for the grid in minutes, not a sign-off check (the partitions' power is that of the top's sign-off run 011)
