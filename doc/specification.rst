@@ -1190,6 +1190,10 @@ take 562 um², which leaves 6,284 um². At 58% that holds about 3,645 um² of
 cells and taps, with every flop counted as its scan twin, since scan insertion
 follows the floorplan.
 
+About 1:2 means a die height of 1.8 to 2.2 times the width, and about 4:1 a
+partition die 3.5 to 4.5 times as wide as it is high. The partitions in the
+table above are 3.94:1 in the base revision and 4.41:1 in the second.
+
 The die keeps the area of the outline frozen at RTL freeze. Its height is the
 square root of twice that area rounded down to the row grid, 490.590 um, and its
 width the area over the height rounded down to the site grid, 245.484 um. The
