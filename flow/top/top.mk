@@ -158,12 +158,13 @@ $(TOP_PICTURE): $(TOP_BUILD)/eco.odb flow/picture.tcl
 	  || { tail -n 20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 	magick $(TOP_BUILD)/layout.png -resize 500x -colors 64 -strip $@
 
-# floorplan targets of the placed top
+# floorplan and scan targets of the placed top
 top_check = python3 scripts/check_floorplan.py --level top --settings $(1) --lef $(TECH_LEF) $(CELL_LEFS) $(TOP_BANK_LEF)
 TOP_CHECK = $(call top_check,$(TOP_SETTINGS))
 
 check-floorplan-top: $(TOP_BUILD)/place.odb
-	$(TOP_CHECK) --scan-def $(TOP_BUILD)/scan.def --def $(TOP_BUILD)/place.def
+	$(TOP_CHECK) --scan-def $(TOP_BUILD)/scan.def --def $(TOP_BUILD)/place.def \
+	  --chains $(TOP_BUILD)/reports/scan_chains.txt
 
 # the check is seen to reject a top with a wide channel, a partition out of the column and misplaced pins,
 # an outline far from 1:2, a pin below 92% of the height but above the pin line, settings that build 11 um
