@@ -1,4 +1,5 @@
-.PHONY: views-bank congestion-bank floorplan-bank pdn-bank place-bank abstract-bank check-floorplan-bank check-floorplan-bad
+.PHONY: views-bank congestion-bank floorplan-bank pdn-bank place-bank abstract-bank reference-pins-bank
+.PHONY: check-floorplan-bank check-floorplan-bad
 .PHONY: cts-bank grt-bank route-bank eco-bank finish-bank gds-bank picture-bank
 
 BANK := wib_bank
@@ -156,6 +157,19 @@ $(BANK_BUILD)/$(BANK)_%.lib: $(BANK_BUILD)/abstract.sha256
 	$(call bank_stage,abstract_$*,BANK_CORNER=$* BANK_ABSTRACT_FROM=$(BANK_ABSTRACT_FROM),abstract)
 
 $(BANK_BUILD)/$(BANK).lef: $(BANK_BUILD)/$(BANK)_slow.lib
+
+# reference pins of each mode's port budgets on the routed bank, with the abstracts' wires at every corner
+BANK_MODES := $(patsubst constraints/$(BANK).%.sdc,%,$(wildcard constraints/$(BANK).*.sdc))
+BANK_MODE_SDCS := $(foreach mode,$(BANK_MODES),constraints/$(BANK).$(mode).sdc)
+BANK_SPEFS = $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/abstract_$(corner).spef)
+
+reference-pins-bank: $(foreach mode,$(BANK_MODES),$(BANK_BUILD)/reference_pins_$(mode).txt)
+
+$(BANK_BUILD)/reference_pins.sha256: $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/$(BANK)_$(corner).lib) FORCE
+	$(call content_stamp,$(BANK_BUILD)/final.odb $(BANK_SPEFS) $(BANK_MODE_SDCS) /opt/signoff/sdc.tcl flow/reference_pins.tcl flow/bank/reference_pins.tcl $(BANK_COMMON),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$(PNR_VERSION))
+
+$(BANK_BUILD)/reference_pins_%.txt: $(BANK_BUILD)/reference_pins.sha256
+	$(call bank_stage,reference_pins_$*,REFERENCE_SDC=constraints/$(BANK).$*.sdc REFERENCE_PINS=$@,reference_pins)
 
 # floorplan and scan targets of the placed bank
 bank_check = python3 scripts/check_floorplan.py --level bank --settings $(1) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)

@@ -1,5 +1,5 @@
 .PHONY: floorplan-top pdn-top place-top picture-top check-floorplan-top check-floorplan-top-bad grid-study-top long-paths-top
-.PHONY: cts-top grt-top route-top eco-top finish-top gds-top abstract-top
+.PHONY: cts-top grt-top route-top eco-top finish-top gds-top abstract-top reference-pins-top
 
 TOP := wib_top
 TOP_BUILD ?= $(BUILD)/$(TOP)
@@ -146,6 +146,19 @@ $(TOP_BUILD)/$(TOP)_%.lib: $(TOP_BUILD)/abstract.sha256
 	$(call top_stage,abstract_$*,TOP_CORNER=$*,abstract)
 
 $(TOP_BUILD)/$(TOP).lef: $(TOP_BUILD)/$(TOP)_slow.lib
+
+# reference pins of each mode's port budgets on the routed top, with the abstracts' wires at every corner
+TOP_MODES := $(patsubst constraints/$(TOP).%.sdc,%,$(wildcard constraints/$(TOP).*.sdc))
+TOP_MODE_SDCS := $(foreach mode,$(TOP_MODES),constraints/$(TOP).$(mode).sdc)
+TOP_SPEFS = $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/abstract_$(corner).spef)
+
+reference-pins-top: $(foreach mode,$(TOP_MODES),$(TOP_BUILD)/reference_pins_$(mode).txt)
+
+$(TOP_BUILD)/reference_pins.sha256: $(foreach corner,$(TOP_CORNERS),$(TOP_BUILD)/$(TOP)_$(corner).lib) FORCE
+	$(call content_stamp,$(TOP_BUILD)/final.odb $(TOP_SPEFS) $(TOP_BANK_LEF) $(TOP_BANK_LIBS) $(TOP_MODE_SDCS) /opt/signoff/sdc.tcl flow/reference_pins.tcl flow/top/reference_pins.tcl $(TOP_COMMON),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),$(PNR_VERSION))
+
+$(TOP_BUILD)/reference_pins_%.txt: $(TOP_BUILD)/reference_pins.sha256
+	$(call top_stage,reference_pins_$*,REFERENCE_SDC=constraints/$(TOP).$*.sdc REFERENCE_PINS=$@,reference_pins)
 
 # layout picture for the README, drawn from the routed DEF at 1200 pixels and scaled down
 picture-top: $(TOP_PICTURE)
