@@ -54,16 +54,19 @@ $(eval $(call revision_views,base,$(BUILD)/wib_bank,$(BUILD)/wib_top))
 $(eval $(call revision_views,rev2,$(BUILD)/wib_bank_rev2,$(BUILD)/wib_top_rev2,$(TOP_REV2_VARS)))
 
 # the view check must reject a LEF with a missing and a moved pin, a netlist with an extra port, timing views
-# whose fast corner has the slow clock-to-output, parasitics without a port, constraints that differ from
-# the checkout's and a stamp made from other contents
+# whose fast corner has the slow clock-to-output, parasitics without a port, constraints with a budget that
+# differs from the checkout's, a reference pin that is no register clock pin of the netlist nor the recorded
+# one, constraints that still source the helper, and a stamp made from other contents
 VIEW_BAD_CASE := tests/cases/views_bad
-VIEW_BAD_RULES := lef.pins netlist.ports liberty.corners spef.slow sdc 'stamp final.sha256'
+VIEW_BAD_RULES := lef.pins netlist.ports liberty.corners spef.slow sdc sdc.reference sdc.record sdc.standalone \
+  'stamp final.sha256'
 
 .PHONY: check-views-bad
 check-views-bad:
 	@mkdir -p $(BUILD)
 	@if $(PYTHON_EXE) scripts/check_views.py --level wib_case --views $(VIEW_BAD_CASE) \
-	    --def $(VIEW_BAD_CASE)/wib_case.def --constraints $(VIEW_BAD_CASE)/wib_case.func.sdc \
+	    --def $(VIEW_BAD_CASE)/wib_case.def --constraints $(VIEW_BAD_CASE)/wib_case.func.sdc $(VIEW_BAD_CASE)/wib_case.shift.sdc \
+	    --liberty $(SLOW_LIBS) --reference-pins func=$(VIEW_BAD_CASE)/reference_pins_func.txt \
 	    --stamp $(VIEW_BAD_CASE)/final.sha256:$(VIEW_BAD_CASE)/wib_case.def --no-gds > $(BUILD)/views_bad.txt 2>&1; then \
 	  echo "check_views.py passed $(VIEW_BAD_CASE)"; exit 1; \
 	fi; \
