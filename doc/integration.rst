@@ -443,12 +443,16 @@ Hand-off views
 
 ``make views`` writes the views of each revision under
 ``build/views/REVISION/LEVEL/`` from the routed builds as they stand, without
-running a stage of the flow again. It writes only the abstracts that are
-missing or older than their database, each corner in a session of its own,
-so that no corner's view takes another corner's delays. It then checks every
-view. The base revision is built from ``build/wib_bank`` and ``build/wib_top``.
+running a stage of the flow again. It writes only the abstracts and reference
+pins that are missing or whose inputs changed, each abstract corner in a
+session of its own, so that no corner's view takes another corner's delays. It
+then checks every view. The base revision is built from ``build/wib_bank`` and
+``build/wib_top``, the second from ``build/wib_bank_rev2`` and
+``build/wib_top_rev2``. The top's outline check fails (section Known limits)
+and stops make after the base revision, so ``make -k views`` is needed for
+both.
 
-.. list-table:: Views of the base revision, checked on the build of 85b61cf
+.. list-table:: Views of both revisions, checked on the builds of ba14ca1, base and rev2 figures
    :header-rows: 1
    :widths: 18 34 36 12
 
@@ -469,9 +473,16 @@ view. The base revision is built from ``build/wib_bank`` and ``build/wib_top``.
      - Routed netlist of the final database of each level
      - Module ports equal the DEF's signal pins (1,827 top, 338 partition)
      - passes
-   * - Constraints
-     - ``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc``
-     - Equal to the checkout's files
+   * - Constraints, per mode
+     - The flow's ``constraints/LEVEL.func.sdc`` and ``LEVEL.shift.sdc`` with
+       the sign-off helper's calls written out, so that they read without it.
+       Each clock's port budgets count from a named reference pin, the
+       register clock pin nearest the mean clock arrival at every corner,
+       which a timing session of the router picks on the routed level with
+       the views' parasitics.
+     - Every other line equals the checkout's, no file is sourced and no
+       helper called, and each reference pin is a flip-flop's clock pin in
+       the netlist and the one that the session recorded
      - passes
    * - LEF
      - Abstract of the final database, pins and obstructions
@@ -483,15 +494,34 @@ view. The base revision is built from ``build/wib_bank`` and ``build/wib_top``.
        from the ``func`` constraints without the driving cell, one session a
        corner. No ``shift`` view is written.
      - Pins equal the DEF's, clock-to-output slow > typical > fast (top
-       1,204.7, 869.3 and 698.9 ps, partition 608.4, 408.4 and 298.8 ps), and
-       the slow view's ``clk`` insertion lies within the stage figures'
-       latency (top 474.6 ps in 402.3 to 519.4 ps, partition 176.2 ps in
-       159.6 to 214.8 ps)
+       1,134.2, 819.3 and 645.9 ps, and 1,182.2, 850.8 and 663.9 ps;
+       partition 608.4, 408.4 and 298.8 ps, and 617.1, 419.0 and 309.2 ps),
+       and the slow view's ``clk`` insertion lies within the stage figures'
+       latency (top 460.5 ps in 393.6 to 487.5 ps, and 468.5 ps in 393.0 to
+       503.9 ps; partition 176.2 ps in 159.6 to 214.8 ps, and 191.6 ps in
+       170.7 to 232.5 ps)
      - passes
    * - SPEF, per corner
      - Extraction of the final database in each corner's session
      - Design name and ports equal the DEF's signal pins
      - passes
+
+.. list-table:: Reference pins of the delivered constraints, the same in ``func`` and ``shift``, builds of ba14ca1
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Level, clock
+     - base
+     - rev2
+   * - ``wib_bank``, ``clk``
+     - ``u_miss_table.pending_count[0]$_DFF_P_/CLK``
+     - ``u_miss_table.g_row[11].last_q[6]$_DFF_P_/CLK``
+   * - ``wib_top``, ``clk``
+     - ``u_command_pipe.park_slot[19]$_SDFF_PP0_/CLK``
+     - ``u_command_pipe.occupied[418]$_SDFF_PP0_/CLK``
+   * - ``wib_top``, ``axi_clk``
+     - ``u_axi_regs.stall_write[4]$_SDFF_PP0_/CLK``
+     - ``u_axi_regs.read_word[0]$_SDFFE_PP0P_/CLK``
 
 The SRAM (``fakeregfile_128x64``) has no layout in the kit, so its cell in
 both GDS files is empty, and the merged GDS holds no SRAM layout. The kit has
@@ -499,9 +529,11 @@ one set of extraction rules, so the three SPEF files are the same wires
 extracted three times, not corner models of the wires. ``make check-views-bad``
 shows the check rejecting a LEF with a missing and a moved pin, a netlist with
 an extra port, timing views whose fast corner has the slow clock-to-output,
-parasitics without a port, changed constraints and a stamp made from other
-contents (``tests/cases/views_bad``). The GDS rules have no bad case there, and
-the outline rule was seen to fail on the top itself.
+parasitics without a port, constraints with a changed budget, a reference pin
+that is no register's and not the recorded one, constraints that still source
+the helper, and a stamp made from other contents (``tests/cases/views_bad``).
+The GDS rules have no bad case there, and the outline rule was seen to fail on
+the top itself.
 
 
 Known limits

@@ -144,9 +144,10 @@ sign-off and is not part of this repository. Only its verdict SIGNOFF PASS count
 
 `make gds-rev2` builds the second revision of both levels from the first revision's netlists into
 folders of their own, and `make pin-compare` compares the two revisions' routed tops pin by pin (run
-014). `make views` writes the hand-off views of each level (GDS, routed netlist, constraints by mode, LEF,
-and Liberty and SPEF at each corner) under `build/views/REVISION/` from the routed builds, and checks
-them; `doc/integration.rst` lists them with their checks.
+014). `make -k views` writes the hand-off views of each level of both revisions (GDS, routed netlist,
+constraints by mode with their reference pins written out, LEF, and Liberty and SPEF at each corner)
+under `build/views/REVISION/` from the routed builds, and checks them; `doc/integration.rst` lists them
+with their checks. Without `-k` the top's listed outline failure stops it after the base revision.
 
 `make signoff` builds both levels to GDS and runs the sign-off command on the bank and then on the
 top, followed by the own scripts. The top's run needs the bank's finished run of the same RTL and
