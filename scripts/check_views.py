@@ -244,7 +244,7 @@ def read_netlist_instances(path, module):
     return instances
 
 
-# hand-off constraints: the checkout's lines, with the helper's calls written out
+# hand-off constraints, the checkout's lines with the helper's calls written out
 SDC_SOURCE = re.compile(r"^\s*source\b")
 SDC_CALL = re.compile(r"^set (\S+) \[at_mean_arrival (\S+)\]$")
 SDC_RESOLVED = re.compile(r"^set (\S+) \[list -clock (\S+) -reference_pin \[get_pins \{([^{}\s]+)\}\]\]$")
