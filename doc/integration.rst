@@ -1,19 +1,22 @@
 Corbelo-WIB integration
 =======================
 
-``wib_top`` is delivered to the chip as a hard block of 245.484 x 490.590 um in
-ASAP7, with eight ``wib_bank`` partitions inside it. The load-store unit lies
-to its north, the issue queue's park lanes and the ROB's flush arrive on the
-west edge, the L2 miss handler's fills on the south edge, and the reinsertion
-ports leave on the east edge. This document gives what the chip needs to place,
+``wib_top`` is delivered to the chip as a hard block in ASAP7, with eight
+``wib_bank`` partitions inside it. The base revision is 245.484 x 490.590 um,
+and the second revision is 245.484 x 451.170 um, because it gives the north 8%
+of the height to the load-store unit. The load-store unit lies to the block's
+north, the issue queue's park lanes and the ROB's flush arrive on the west
+edge, the L2 miss handler's fills on the south edge, and the reinsertion ports
+leave on the east edge. This document gives what the chip needs to place,
 connect, power, time and test the block. Behaviour at the ports is specified in
 Corbelo-WIB interface, and the design in Corbelo-WIB specification.
 
-Unless a figure names another run, the layout figures come from the flow build
-of commit 85b61cf (``make gds-top``, routed top at the 1:2 outline) and the
-bank build that it used, whose flow inputs are those of 85b61cf. Sign-off
-figures come from the whole sign-off runs of commit 49d74e9 (run 013), which
-has the same layout inputs.
+Unless a figure names another source, the layout figures come from the routed
+builds of both levels of both revisions whose layout inputs are those of commit
+ba14ca1 (``make gds-top`` and ``make gds-rev2``), called the builds of ba14ca1
+below. The base revision's layout inputs there are those of commit 0d275fe, and
+its layout is the one signed off in the whole runs of 0d275fe (run 016). Every
+sign-off figure names the run that made it.
 
 
 Outline and placement
@@ -21,27 +24,39 @@ Outline and placement
 
 The edges named here are those of orientation N, which the pin assignment
 assumes. The standard-cell rows start on the outline, so the core is the whole
-die. The partitions stand in one column, bank 0 at the south, on a 47.52 um
-pitch from y = 110.16 um, with channels of 5.13 um. The merge control fills the
+die. The partitions stand in one column, bank 0 at the south, from y = 110.16 um
+in both revisions, on the pitch given below. The merge control fills the
 south-west corner below the column, the lane registers line the west edge, and
 the staging buffers and the arbiter lie in the east spine.
 
-.. list-table::
+.. list-table:: Outline and placement, from the floorplan and ECO-stage reports of the builds of ba14ca1
    :header-rows: 1
-   :widths: 36 64
+   :widths: 28 36 36
 
    * - Item
-     - Value
+     - Base revision
+     - Second revision
    * - Die
      - 245.484 x 490.590 um, aspect 1:2.00, 120,432 um²
+     - 245.484 x 451.170 um, aspect 1:1.84, 110,755 um²
    * - Partition
      - 166.806 x 42.390 um, eight instances ``u_bank0`` to ``u_bank7``
+     - 166.806 x 37.800 um, eight instances ``u_bank0`` to ``u_bank7``
+   * - Partition pitch, channel
+     - 47.520 um, 5.130 um
+     - 43.200 um, 5.400 um
    * - West spine, east spine, north strip
      - 43.200 um, 35.478 um, 5.400 um
+     - 43.200 um, 35.478 um, 0.810 um
+   * - Merge control block
+     - 194.022 x 105.030 um
+     - 194.508 x 104.760 um
    * - Top cells after the ECO stage
-     - 107,757, of which 25,699 buffers, 15,272 um² of cells
+     - 123,001, of which 33,662 buffers, 18,085 um² of cells
+     - 121,951, of which 33,252 buffers, 18,042 um² of cells
    * - Utilization
-     - 24.4% of the core outside the partitions, 59.9% with them
+     - 28.8% of the core outside the partitions, 62.2% with them
+     - 30.3% of the core outside the partitions, 62.1% with them
 
 
 Pins
@@ -52,7 +67,7 @@ outline, on M4 on the west and east edges and on M5 on the north and south
 edges, on a pitch of 0.096 um. The positions below are pin centres, in um from
 the die's south-west corner. Bits of a bus are in ascending order, bit 0 first.
 
-.. list-table:: Pins of the base revision
+.. list-table:: Pins of the base revision, build of ba14ca1
    :header-rows: 1
    :widths: 10 34 10 14 32
 
@@ -129,17 +144,20 @@ the die's south-west corner. Bits of a bus are in ascending order, bit 0 first.
 
 A park lane's pins run in the order ``valid``, ``ready``, ``miss0``,
 ``miss1``, ``rob``, ``payload``, and each reinsertion port's in the order
-``valid``, ``data``, ``credit``. Every lane starts 1.02 um above its
-partition's south edge, except lane 7, which starts lower so that it ends
-below the pin line. No west, east or south pin lies above the pin line at
-450.146 um, which is the second revision's die height of 451.170 um less a pin
-width and a clearance of 1 um. The exact shapes are those of the abstract view
-(``wib_top.lef``).
+``valid``, ``data``, ``credit``. In the base revision every lane starts
+1.02 um above its partition's south edge, except lane 7, which starts lower so
+that it ends below the pin line. No west, east or south pin lies above the pin
+line at 450.146 um, which is the second revision's die height of 451.170 um
+less a pin width and a clearance of 1 um. The exact shapes are those of each
+revision's abstract view (``wib_top.lef``).
 
-**Second revision.** The second revision's pin table follows from the pin
-comparison against the base once its top is built. By its targets its west,
-east and south pins are those of the table above, and its north pins keep
-their x positions and order on the lowered north edge.
+**Second revision.** The pin comparison of the builds of ba14ca1
+(``make pin-compare``) finds all 1,644 west, east and south pins (1,108, 520
+and 16) on the same layer and in the same box as in the base revision. The 183
+north pins move south by 39.420 um with the edge and keep their layer, x
+positions and order, so they lie on the north edge at y = 451.170 um. Because
+the partitions stand on a 43.200 um pitch there, the lanes start 1.02 to
+26.94 um above their partitions' south edges.
 
 
 Clocks
@@ -172,22 +190,39 @@ pin, which the chip's constraints must define as ``clk`` divided by 2. The
 timing views give the block's insertion delay from each clock pin, which
 the chip's tree must balance against its own registers that talk to the block.
 
-.. list-table:: Clock insertion delay in the top's timing views, at the least input slew, in ps
+Each range below runs from the least to the greatest insertion of the rising
+edge that a view gives (its ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs).
+
+.. list-table:: Clock insertion delay in the top's timing views of the builds of ba14ca1, at the least input slew, in ps
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 16 22 20 21 21
 
    * - Clock pin
+     - Revision
      - slow
      - typical
      - fast
    * - ``clk``
-     - 403 to 475
-     - 309 to 361
-     - 255 to 296
+     - base
+     - 401 to 460
+     - 304 to 349
+     - 248 to 286
+   * - ``clk``
+     - second
+     - 398 to 469
+     - 302 to 354
+     - 247 to 290
    * - ``axi_clk``
-     - 229 to 238
-     - 173 to 180
-     - 141 to 147
+     - base
+     - 285 to 296
+     - 215 to 223
+     - 175 to 182
+   * - ``axi_clk``
+     - second
+     - 211 to 220
+     - 159 to 166
+     - 130 to 136
 
 
 Resets
@@ -237,7 +272,7 @@ must follow it before ``func`` traffic. Scan is full, except 35 flops at the top
 with an asynchronous clear (section Modes and scan of the specification). Chain
 k runs from ``scan_in[k]`` to ``scan_out[k]``.
 
-.. list-table:: Scan chains of the build of 85b61cf
+.. list-table:: Scan chains of the builds of ba14ca1, the same in both revisions
    :header-rows: 1
    :widths: 24 16 20 40
 
@@ -251,14 +286,14 @@ k runs from ``scan_in[k]`` to ``scan_out[k]``.
      - Four chains in each partition, bank b on chains 4b to 4b + 3
    * - 32 to 35
      - ``clk``
-     - 3,945 or 3,946
+     - 5,120 or 5,121
      - The top's core registers
    * - 36
      - ``axi_clk``
      - 102
      - The register block
 
-The top's core chains set the shift time, 3,946 cycles a load, or 39.5 us at
+The top's core chains set the shift time, 5,121 cycles a load, or 51.2 us at
 100 MHz. No chain mixes clocks.
 
 
@@ -350,13 +385,36 @@ Power
 -----
 
 The power pins are VDD and VSS. The chip connects to them through bumps on the
-M9 straps. Each rail has 44 M9 straps of 1.778 um running the full height, a
-VDD and VSS pair every 50/9 um, and the straps' ends on M8 and M6 and the cell
-rails on M1 and M2 also reach the outline. The bumps of each rail stand on a
-staggered 50 um grid, VDD's first column at x = 25 um and VSS half a pitch
-from it, with 16 um pads. Three straps of each rail run under every pad. The
-sign-off IR-drop check of the 1:2 outline takes its sources from the M9 straps
-under the pads, 450 points for VDD and 324 for VSS (commit 7eb0379).
+M9 straps. In both revisions each rail has 44 M9 straps of 1.778 um running the
+full height, a VDD and VSS pair every 50/9 um, and the straps' ends on M8 and M6
+and the cell rails on M1 and M2 also reach the outline. The bumps of each rail
+stand on a staggered 50 um grid with 16 um pads, VDD's first at x = 25 um and
+y = 25 um and VSS's half a pitch from it both ways. Three straps of each rail
+run under every pad. The sign-off IR-drop check takes its sources from the M9
+straps under the pads that lie wholly on the die, at three points a strap.
+
+The second revision loses the top row of pads of each rail, VDD's at y = 475 um
+and VSS's at y = 450 um, to the shorter die. Bank 7 then draws its VSS current
+from the row at y = 400 um, so from y = 340 um up three of every four M8 straps
+are VSS. Below that line, and over the whole height of the base revision, the
+M8 straps alternate between VDD and VSS.
+
+.. list-table:: Bumps and M8 mesh, builds of ba14ca1 and the sign-off configurations of the tops
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Base revision
+     - Second revision
+   * - Pads, VDD and VSS
+     - 50 and 36, top rows at y = 475 and 450 um
+     - 45 and 32, top rows at y = 425 and 400 um
+   * - Sources of the IR-drop check, VDD and VSS
+     - 450 and 324 points
+     - 405 and 288 points
+   * - M8 straps, VDD and VSS
+     - 84 and 84, in pairs
+     - 67 and 86, one VDD to three VSS from y = 340 um
 
 The static IR-drop limit of 3% a rail is shared out as 1.0% in a partition and
 2.0% at the top, 7 mV and 14 mV at the typical 0.7 V. The chip's own grid and
@@ -400,7 +458,8 @@ following:
   substrate pin label of the kit's cells by 46 nm. A neighbour abutting those
   edges must allow for these shapes, or keep its own shapes at the rule
   spacing from them. The abstract view covers them
-  with its obstructions, which run from y = -0.023 to 490.613 um.
+  with its obstructions, which run from y = -0.023 to 490.613 um in the base
+  revision and to 451.193 um in the second.
 - Nothing of the chip may be placed or routed over the block.
 
 
@@ -426,11 +485,21 @@ Differences between the revisions
      - Exactly the same positions. None lies above the pin line at 450.146 um.
    * - North pins
      - On the north edge at y = 490.590 um
-     - On the lowered north edge, with the same x positions and order
+     - On the lowered north edge, 39.420 um lower, with the same x positions
+       and order
    * - Partitions
-     - 166.806 x 42.390 um
-     - Identical to each other, reshaped to fit the lower column, from the
-       same RTL
+     - 166.806 x 42.390 um on a 47.520 um pitch
+     - 166.806 x 37.800 um on a 43.200 um pitch, identical to each other,
+       reshaped from the same RTL
+   * - Power grid
+     - M8 straps in VDD and VSS pairs, top rows of bump pads at y = 475 um
+       (VDD) and 450 um (VSS)
+     - Three VSS straps of every four on M8 from y = 340 um, top rows of bump
+       pads at y = 425 um (VDD) and 400 um (VSS), section Power
+   * - Clock insertion
+     - As in section Clocks
+     - From its own views (section Clocks), with ``axi_clk`` 74 to 76 ps
+       earlier at the slow corner
    * - RTL, latency, targets
      - As specified
      - Unchanged
@@ -560,8 +629,13 @@ Known limits
    * - SRAM layout
      - None in the kit, so the GDS is not complete for manufacture
    * - Size at the top
-     - 81,090 logic cells against the limit of 125,100 (run 013)
+     - 88,280 logic cells, buffers and ties aside, against the limit of
+       125,100 (run 016). Synthesis gives 88,568 cells by the flow's count,
+       the partitions aside (builds of ba14ca1).
    * - Mutants
-     - Two survivors at the top in run 012, in the group queue's gap
-       bookkeeping; the mutant check cannot run while the backlog test fails
-       (run 013)
+     - 30 of 30 caught at the top, and 20 of 20 in control logic (run 016).
+       The partition's check caught 28 of 30 and 19 of 20 (run 016). Its
+       survivors 0 (bit 0 of the free list's high entry stuck at 0) and 101 (a
+       constant inverted in ``map_count > 1``) have no test yet. Survivor 16
+       (bit 7 of a chain count stuck at 0) cannot be caught, because a chain
+       count in a partition of 128 entries is at most 127.
