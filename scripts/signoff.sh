@@ -11,8 +11,8 @@ mkdir -p "$logs"
 verdicts="PASS"
 source scripts/steps.sh
 
-# both revisions of every level to gds, eco stages included
-step layout make gds-bank abstract-bank gds-top gds-rev2
+# both revisions of every level to gds, eco stages included, with every corner of the partitions' timing views
+step layout make gds-bank abstract-bank gds-top gds-rev2 abstract-bank-rev2
 
 # the sign-off command, partitions first, since each top's level check reads its partition's run
 signoff_bank() { signoff_step wib_bank signoff/wib_bank.toml; }
