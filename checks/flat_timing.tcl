@@ -69,6 +69,28 @@ proc worst {delay} {
 
 set setup [worst max]
 set hold [worst min]
+
+# worst register path between each pair of clocks, for the clocking section's crossing figures
+proc crossing {launch capture delay} {
+  set ends [find_timing_paths -from [all_registers -clock $launch] -to [all_registers -clock $capture] \
+    -path_delay $delay -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return "no path"
+  }
+  format "%.1f ps" [get_property [lindex $ends 0] slack]
+}
+set crossings {}
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+foreach launch $clock_names {
+  foreach capture $clock_names {
+    if {$launch ne $capture} {
+      lappend crossings "crossing $launch to $capture: setup [crossing $launch $capture max], hold [crossing $launch $capture min]"
+    }
+  }
+}
 set out [open $report_file w]
 puts $out "design $top, $partition instances [llength $instances], mode $mode, corner $corner"
 puts $out "netlists $top_netlist $partition_netlist"
@@ -148,6 +170,10 @@ foreach class {unexplained} {
 }
 close $out
 set annotation_ok [expr {$trial || $count(unexplained) == 0}]
+set out [open $report_file a]
+puts $out [join $crossings "\n"]
+close $out
+report_clock_latency -include_internal_latency -digits 1 >> $report_file
 report_tns -max >> $report_file
 report_tns -min >> $report_file
 report_checks -from $registers -to $registers -path_delay max -group_path_count 5 -fields {slew capacitance input_pin} -digits 1 >> $report_file
