@@ -832,9 +832,17 @@ the two clocks are one family, and ``axi_clk`` is constrained as a clock
 generated from ``clk``. In ``shift`` both come from the tester at 10 ns with
 aligned edges. Every ``axi_clk`` edge coincides with a ``clk`` edge, so
 the crossings between them are timed as synchronous paths of one ``clk`` period
-and need no synchronizer. The ``axi_clk`` tree is balanced to the ``clk`` tree
-at the registers that cross. The AXI4-Lite ports are timed against
-``axi_clk``. Each partition's clock pin is at the middle of its west edge.
+and need no synchronizer. Both trees are built by one tree-synthesis call whose
+skew bound holds within each tree, and nothing ties the ``axi_clk`` tree to the
+``clk`` tree. At the slow corner of the base revision ``clk`` reaches its
+registers 390 to 503 ps after its port, partitions included, and ``axi_clk``
+279 to 321 ps after its port. The crossing paths are timed with these
+propagated arrivals. In flat timing on the extractions of the base revision's
+sign-off runs (run 018) the worst path from ``clk`` to ``axi_clk`` has a setup
+slack of +185.3 ps at SS and a hold slack of +116.8 ps at FF, and the worst
+from ``axi_clk`` to ``clk`` has +27.3 ps and +34.0 ps. The AXI4-Lite ports are
+timed against ``axi_clk``. Each partition's clock pin is at the middle of its
+west edge.
 
 Clock gates sit behind ``wib_clock_gate``, a wrapper around
 ``ICGx1_ASAP7_75t_R`` with ``scan_en`` on its test enable, on every register
