@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(TOP_REVISION)] && $::env(TOP_REVISION) ne ""} {
+  source $::env(TOP_REVISION)
+}
 
 read_corner_views $repair_corners
 read_db $build/route.odb

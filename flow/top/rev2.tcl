@@ -7,6 +7,11 @@ set second_revision 1
 # four to VSS (bank 7 read 2.56% of VSS drop with pairs there, run 015)
 set ground_band_from 340.0
 
+# the sign-off extraction read 7 ps less hold at FF than the ECO's own on the crossing from the register
+# block's STALL write to the stall counters (+4.4 ps in the flow, -2.7 ps at sign-off), so the ECO repairs
+# hold to a wider margin
+set eco_hold_margin 10
+
 # die, origin of bank 0 and every signal pin of the first revision's DEF, in database units
 proc read_first_revision {path} {
   global first_die first_origin first_pins dbu

@@ -99,7 +99,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sha256
 eco-top: $(TOP_BUILD)/eco.odb
 
 $(TOP_BUILD)/eco.sha256: $(TOP_BUILD)/route.odb FORCE
-	$(call content_stamp,$(TOP_BUILD)/route.odb flow/top/eco.tcl $(TOP_SDC) $(TOP_COMMON),,$(PNR_VERSION))
+	$(call content_stamp,$(TOP_BUILD)/route.odb flow/top/eco.tcl $(TOP_SDC) $(TOP_COMMON) $(TOP_REVISION),,$(PNR_VERSION))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.sha256
 	$(call top_stage,eco)
