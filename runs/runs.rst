@@ -273,3 +273,102 @@ passes through it is an estimate.
      - 0
      - 18,042
      - 016-arrival-queue-closure
+   * - 017
+     - 6d3b7a1
+     - wib_bank
+     - whole sign-off run, SIGNOFF PASS
+     - +25.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 3,946
+     - 017-shift-guard-and-second-revision
+   * - 017
+     - 6d3b7a1
+     - wib_bank_rev2
+     - whole sign-off run, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 3,982
+     - 017-shift-guard-and-second-revision
+   * - 017
+     - 6d3b7a1
+     - wib_top
+     - whole sign-off run, cut off by the machine's shutdown
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 18,085
+     - 017-shift-guard-and-second-revision
+   * - 018
+     - 53983a3
+     - wib_bank
+     - rebuilt from a clean checkout (same GDS), whole sign-off run, SIGNOFF PASS
+     - +25.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 3,946
+     - 017-shift-guard-and-second-revision
+   * - 018
+     - 53983a3
+     - wib_bank_rev2
+     - rebuilt from a clean checkout (same GDS), whole sign-off run, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 3,982
+     - 017-shift-guard-and-second-revision
+   * - 018
+     - 53983a3
+     - wib_top_rev2
+     - rebuilt (same GDS), flat timing on the sign-off extraction: hold miss
+     - +11.6 (flat)
+     - n/a
+     - -2.8 (FF, flat)
+     - none
+     - 0
+     - 18,042
+     - 017-shift-guard-and-second-revision
+   * - 018
+     - 2c8e115
+     - wib_top_rev2
+     - ECO again with a hold margin of 10 ps, GDS (flow build)
+     - +8.2
+     - 0
+     - +11.8 (FF)
+     - none
+     - 0
+     - 18,362
+     - 017-shift-guard-and-second-revision
+   * - 018
+     - 2c8e115
+     - wib_top_rev2
+     - whole sign-off run, SIGNOFF PASS
+     - +12.5
+     - 0
+     - +8.5
+     - none
+     - 0
+     - 18,362
+     - 017-shift-guard-and-second-revision
+   * - 018
+     - 2c8e115
+     - wib_top
+     - whole sign-off run, stopped for memory after 7 checks
+     - n/a
+     - n/a
+     - n/a
+     - none
+     - n/a
+     - 18,085
+     - 017-shift-guard-and-second-revision

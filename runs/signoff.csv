@@ -51,3 +51,21 @@ wib_top,setup_slack_ns,0.010634
 wib_top,synth_cells,88568
 wib_top,timed_endpoints,87970
 wib_top,wire_length_um,1.13936e+06
+wib_top_rev2,bench_cycles,1839
+wib_top_rev2,bench_fill_to_reinsert_cycles,9
+wib_top_rev2,bench_reinsert_per_cycle,4
+wib_top_rev2,bench_steady_end_ns,1348.6
+wib_top_rev2,bench_steady_start_ns,349
+wib_top_rev2,cell_area_um2,18362.1
+wib_top_rev2,core_area_um2,110755
+wib_top_rev2,die_area_um2,110755
+wib_top_rev2,excepted_endpoints,96
+wib_top_rev2,exceptions,10
+wib_top_rev2,hold_slack_ns,0.008481
+wib_top_rev2,max_delays_ns,12.499
+wib_top_rev2,period_ns,0.833
+wib_top_rev2,power_mw,224.203
+wib_top_rev2,setup_slack_ns,0.012515
+wib_top_rev2,synth_cells,88568
+wib_top_rev2,timed_endpoints,87970
+wib_top_rev2,wire_length_um,1.1286e+06
