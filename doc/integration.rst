@@ -15,8 +15,12 @@ Unless a figure names another source, the layout figures come from the routed
 builds of both levels of both revisions whose layout inputs are those of commit
 ba14ca1 (``make gds-top`` and ``make gds-rev2``), called the builds of ba14ca1
 below. The base revision's layout inputs there are those of commit 0d275fe, and
-its layout is the one signed off in the whole runs of 0d275fe (run 016). Every
-sign-off figure names the run that made it.
+its layout is the one signed off in the whole runs of 0d275fe (run 016) and
+2c8e115 (run 018). The second revision's top was rebuilt from its ECO stage at
+2c8e115 with hold buffers added (run 018); its rows below that name the build
+of 2c8e115 come from that build, and its pins, outline, clock trees and scan
+chains are those of the build of ba14ca1. Every sign-off figure names the run
+that made it.
 
 
 Outline and placement
@@ -53,10 +57,10 @@ the staging buffers and the arbiter lie in the east spine.
      - 194.508 x 104.760 um
    * - Top cells after the ECO stage
      - 123,001, of which 33,662 buffers, 18,085 um² of cells
-     - 121,951, of which 33,252 buffers, 18,042 um² of cells
+     - 127,442, of which 38,743 buffers, 18,362 um² of cells (build of 2c8e115)
    * - Utilization
      - 28.8% of the core outside the partitions, 62.2% with them
-     - 30.3% of the core outside the partitions, 62.1% with them
+     - 30.9% of the core outside the partitions, 62.4% with them (build of 2c8e115)
 
 
 Pins
@@ -436,6 +440,15 @@ bumps come on top of the 3%.
    * - Total power
      - 221.2 mW, of which 23.4 mW a partition
      - run 013
+   * - Second revision, partition drop
+     - 0.76%
+     - run 018, partition at 53983a3
+   * - Second revision, top drop, worst point
+     - 1.50% of VDD, 1.94% of VSS
+     - run 018, top at 2c8e115
+   * - Second revision, total power
+     - 224.2 mW
+     - run 018
    * - SRAMs
      - 2 mW each, 16 in all
      - the specification's count
@@ -522,7 +535,7 @@ then checks every view. The base revision is built from ``build/wib_bank`` and
 and stops make after the base revision, so ``make -k views`` is needed for
 both.
 
-.. list-table:: Views of both revisions, checked on the builds of ba14ca1, base and rev2 figures
+.. list-table:: Views of both revisions, checked on the builds of ba14ca1 and, for the second revision's top, of 2c8e115, base and rev2 figures
    :header-rows: 1
    :widths: 18 34 36 12
 
@@ -576,7 +589,7 @@ both.
      - Design name and ports equal the DEF's signal pins
      - passes
 
-.. list-table:: Reference pins of the delivered constraints, the same in ``func`` and ``shift``, builds of ba14ca1
+.. list-table:: Reference pins of the delivered constraints, the same in ``func`` and ``shift``, builds of ba14ca1 and, for the second revision's top, of 2c8e115
    :header-rows: 1
    :widths: 22 39 39
 
@@ -588,10 +601,10 @@ both.
      - ``u_miss_table.g_row[11].last_q[6]$_DFF_P_/CLK``
    * - ``wib_top``, ``clk``
      - ``u_command_pipe.park_slot[19]$_SDFF_PP0_/CLK``
-     - ``u_command_pipe.occupied[418]$_SDFF_PP0_/CLK``
+     - ``u_merge_control.u_slot_table.free[45]$_SDFF_PP1_/CLK``
    * - ``wib_top``, ``axi_clk``
      - ``u_axi_regs.stall_write[4]$_SDFF_PP0_/CLK``
-     - ``u_axi_regs.read_word[0]$_SDFFE_PP0P_/CLK``
+     - ``u_axi_regs.write_word[0]$_SDFF_PP0_/CLK``
 
 The SRAM (``fakeregfile_128x64``) has no layout in the kit, so its cell in
 both GDS files is empty, and the merged GDS holds no SRAM layout. The kit has
@@ -618,7 +631,9 @@ Known limits
    * - Sign-off at the 1:2 outline
      - See the README's status for the whole runs of 0d275fe (run 016), which
        follow the fix of the merge control's arrival queue (design review BF-2
-       to BF-5).
+       to BF-5), and for the second revision's whole runs of run 018.
+   * - IR drop of the second revision
+     - 1.94% of VSS against 2% at the top (run 018).
    * - IR drop at the 1:2 outline
      - 1.76% of VSS against 2% at the top (run 013).
    * - Layout beyond the outline

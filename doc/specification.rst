@@ -837,8 +837,8 @@ skew bound holds within each tree, and nothing ties the ``axi_clk`` tree to the
 ``clk`` tree. At the slow corner of the base revision ``clk`` reaches its
 registers 390 to 503 ps after its port, partitions included, and ``axi_clk``
 279 to 321 ps after its port. The crossing paths are timed with these
-propagated arrivals. In flat timing on the extractions of the base revision's
-sign-off runs (run 018) the worst path from ``clk`` to ``axi_clk`` has a setup
+propagated arrivals. In flat timing on the base revision's sign-off
+extractions (run 018) the worst path from ``clk`` to ``axi_clk`` has a setup
 slack of +185.3 ps at SS and a hold slack of +116.8 ps at FF, and the worst
 from ``axi_clk`` to ``clk`` has +27.3 ps and +34.0 ps. The AXI4-Lite ports are
 timed against ``axi_clk``. Each partition's clock pin is at the middle of its

@@ -121,8 +121,9 @@ revisions but the tops' outline (23 nm at the south and north edges, a listed li
 revision's top takes new reference pins for its delivered constraints (the integration notes' table),
 and its timing views give the insertion delays of the build of ba14ca1.
 
-A CI trial of 53983a3 on a clean clone passed the function step of the top and was stopped for
-memory; CI_TRIAL_RESULT
+A CI trial of 53983a3 on a clean clone passed the function step of the top and was then stopped by
+the memory guard. A second trial, of 2c8e115 with an empty HOME (CI_JOBS=4), passed 20 of 20 steps in
+84 minutes.
 
 Not run or still open: the base top's whole run at the present RTL; the base revision's ECO keeps the
 3 ps hold margin and the flow's extraction, which differs from the sign-off's; the bank's survivors 0

@@ -14,46 +14,66 @@ in one column and the staging buffers and arbiter in the east spine.
 
 ## Status
 
-The base revision is signed off at 1:2. Whole sign-off runs of both levels at 0d275fe (run 016,
-`--record`) give SIGNOFF PASS: the bank with 28 checks, the top with 29, `levels` included, with
-nothing in `signoff/pending`. The second revision is not signed off yet (Open below).
+Both revisions are signed off. The base revision is signed off at 1:2 by the whole runs of 0d275fe (run
+016, `--record`): SIGNOFF PASS for the bank with 28 checks and for the top with 29, `levels` included.
+Run 018 rebuilt every level of both revisions from a clean checkout and gives SIGNOFF PASS for both
+partitions at 53983a3 (28 checks each) and for the second revision's top at 2c8e115 (30 checks,
+`levels` included), and the own scripts pass on both revisions' builds, which signs off the second
+revision. The base top has no whole run at the present RTL (Open below). Nothing is listed in
+`signoff/pending`.
 
 The RTL was changed after freeze at f26b31e, with the bench's failing backlog and merge burst tests
 as its reason: the merge control's arrival queue could overflow and lose a fill (design review BF-2 to
 BF-4). Parks that would wait on a release are deferred, further parks on two misses leave a merge's
 step, the lanes are held on a weighted backlog at a hold level of 40, and the queue holds 200 arrivals
 (specification, sections Fill and merge control and RTL freeze). RTL freeze is declared at commit
-05b915b with `MISSES` = 96; the die is 245.484 x 490.590 um at 1:2 within the frozen area. Commits
-after 0d275fe merge the second revision's grid and ECO changes, which leave the first revision's
-layout byte-identical, bring the pipeline model to the new rules, and add documents and run records.
+05b915b with `MISSES` = 96; the die is 245.484 x 490.590 um at 1:2 within the frozen area. At 6d3b7a1
+the assertions were given a guard for shift, outside synthesis, and the synthesized netlists of both
+levels stayed byte-identical. Run 018's layouts of the base revision and of both partitions have the
+GDS of run 016 (the same SHA-256, also from a clean checkout of 2c8e115); the second revision's top was
+rebuilt from its ECO stage at 2c8e115 with a wider hold margin.
 
 Closed:
 
 - The top at about 1:2: 245.484 x 490.590 um, with the merge control as one 194.022 x 105.030 um block
   in the south-west corner below the column, a stated departure from the plan's rule that the top's
   logic sits in the spines, because the merge control routes only as a compact block (run 005). The
-  block widened from 154.224 um with the larger arrival queue (run 016). The floorplan check measures
-  the outline and the pin line of the second revision and fails on bad cases of both.
+  block widened from 154.224 um with the larger arrival queue (run 016). The floorplan check holds the
+  specification's floorplan and scan targets itself, compares both the flow's settings and the placed
+  design with them, and fails on bad cases of both revisions.
 - The arrival queue is bounded (specification, section Backlog): the backlog, merge burst and
   ports-without-credit tests pass, the deepest queue in any bench run is 48 of 200 (`make
   queue-depth`), and the review run's eight parks a cycle are never held (run 016).
 - The core reset reaches each region through a register stage of its own, all released at one edge,
   so no reset path crosses the die in a cycle (design review LC-1). The bench's reset runs pass.
-- Layout of both levels at 0d275fe: setup and hold in both modes (top slack 48 of 48), IR drop (top
-  1.02% of VDD and 1.76% of VSS, bank 0.69%), LVS, DRC, routing, clocks and the constraint audits, size
-  and power pass in the sign-off runs; excerpts in `runs/excerpts/`.
-- Flat timing across the hierarchy from the sign-off extractions of 0d275fe: +19.5 ps setup and
-  +11.0 ps hold at SS, +4.4 ps hold at FF. Every driver without parasitics is sorted into a class,
-  and the check fails on any driver outside the classes below (`make check-flat-unexplained`).
+- Assertions rest while `scan_en` is high and until the reset of their clock domain that follows. The
+  bench test of shift in mid-traffic followed by both resets fails with the RTL before 6d3b7a1 and
+  passes with it (run 017).
+- Layout of the base revision at 0d275fe: setup and hold in both modes (top slack 48 of 48), IR drop
+  (top 1.02% of VDD and 1.76% of VSS, bank 0.69%), LVS, DRC, routing, clocks and the constraint audits,
+  size and power pass in the sign-off runs of run 016; excerpts in `runs/excerpts/` (the base top's
+  from run 016, the partitions' from run 018).
+- Second revision (run 018): the partition at 53983a3 (SIGNOFF PASS, 28 checks, +19.7 ps setup, +4.7 ps
+  hold, IR 0.76%) and the top at 2c8e115 (SIGNOFF PASS, 30 checks, +12.5 ps setup at SS, +8.5 ps hold
+  at FF, IR drop 1.50% of VDD and 1.94% of VSS, mutants 30 of 30 and 20 of 20, 224.2 mW). Flat timing
+  of the second revision found a hold miss of 2.8 ps at FF between the register block and the stall
+  counters, which the flow's own extraction did not show; the second revision's ECO now repairs hold to
+  10 ps, which added 5,491 hold cells to its top.
+- Flat timing across the hierarchy from the sign-off extractions of run 018: base +19.5 ps setup and
+  +11.0 ps hold at SS, +4.4 ps hold at FF; second revision +11.6 ps, +18.0 ps and +4.6 ps. Every
+  driver without parasitics is sorted into a class, and the check fails on any driver outside the
+  classes below (`make check-flat-unexplained`). The report also gives the worst path between the two
+  clocks in each direction (specification, section Clocking).
 
-  | class | meaning | drivers (extractions of 0d275fe) |
+  | class | meaning | drivers, base (second revision) |
   |---|---|---|
-  | unloaded | the net holds its driver alone, so it was never routed: unused carry outputs (CON) of full adders and the port buffers on the unread AXI inputs (`s_axi_awaddr[1:0]`, `s_axi_araddr[1:0]`, `s_axi_wstrb`) | 1,107 |
-  | unconnected | an adder's carry output pin with no net at all, which the timer still counts as a driver | 3 |
-  | unexplained | any other driver, or one whose net is only partly annotated | 0 |
-- The project's own scripts on the flow build of f26b31e (the layout of 0d275fe): scan shift through
-  all 37 chains of the top and the four of the bank, the four-state reset check, the SLVT share
-  (7.32% with the partitions), both clock trees and the floorplan checks pass (run 016).
+  | unloaded | the net holds its driver alone, so it was never routed: unused carry outputs (CON) of full adders and the port buffers on the unread AXI inputs (`s_axi_awaddr[1:0]`, `s_axi_araddr[1:0]`, `s_axi_wstrb`) | 1,107 (1,107) |
+  | unconnected | an adder's carry output pin with no net at all, which the timer still counts as a driver | 3 (13) |
+  | unexplained | any other driver, or one whose net is only partly annotated | 0 (0) |
+- The project's own scripts on the builds of run 018, both revisions: scan shift through all 37 chains
+  of the top and the four of the bank, the four-state reset check, the SLVT share (7.32% with the
+  partitions, 6.94% in the second revision), both clock trees, the floorplan checks and the pin
+  comparison pass, and so do their bad cases.
 - The one-cycle paths that the taller column stretches meet at global route: lane 7's record to its
   queue +49.4 ps, the park command to bank 7 +38.7 ps, the fill broadcast to lane 7 +80.4 ps; fill to
   the first reinsertion stays 9 cycles (run 016).
@@ -63,54 +83,61 @@ Closed:
   survivor (102, a lost store in one entry of bank 5) is caught by case 8 of run `cases`, and in the
   top's whole run at 0d275fe all 30 and all 20 are caught. The bank's survivor 29 is caught by a test
   of run `cases` as well.
-- The second revision's scripts (run 014) and fixes (run 015): partition 166.806 x 37.800 um at
-  65.94%, top 245.484 x 451.170 um, `make pin-compare`, hand-off views (`make views`) and the
-  integration notes (`doc/integration.rst`).
+- Hand-off views of both revisions (`make -k views` on the builds of run 018): the delivered
+  constraints stand alone, with each clock's reference pin written out from the routed level, and
+  every check of the views passes but the top's outline (below). The integration notes list them.
 
 Open:
 
-- The bank's whole run at 0d275fe drew two survivors that have no test yet: 0, bit 0 of the free
-  list's high entry stuck at 0 (`wib_bank_free_list.sv:84`), and 101 in control logic, a constant
-  inverted in `map_count > 1` (`wib_bank_free_list.sv:77`). The run still passes its bars (28 of 30,
-  19 of 20). The bank's survivor 16, bit 7 of a chain count stuck at 0, cannot be caught: a chain keeps
-  each micro-op in an entry of its own and adds its end entry, so a count in a bank of 128 entries is
-  at most 127, and the park credits hold it lower (124 in the bank limits test). The top's earlier
+- The base top has no whole sign-off run at the present RTL. Its run at 6d3b7a1 (run 017) was cut off
+  when its machine shut down, with every check that had reported passed. In run 018 its first run
+  began before the partitions' runs had ended and was stopped, and its second was stopped to free
+  memory beside the second revision's run, after lock, design, size, structure, placement, crossings
+  and equivalence had passed. The two tops' runs do not fit side by side in 47 GB at 6 and 7 threads.
+  Its layout is the one signed off in run 016, and the netlists are byte-identical.
+- The flow extracts its routed database, and the sign-off command the layout read back from its DEF,
+  which gives about 15% more parasitics and 9 to 11 ps later clock arrivals at FF on the second
+  revision's top. The base top's ECO keeps its hold margin of 3 ps, with +4.5 ps at sign-off (run
+  016). Extracting as the sign-off does in the flow changes both layouts and is not done.
+- The bank's whole runs draw two survivors that have no test yet: 0, bit 0 of the free list's high
+  entry stuck at 0 (`wib_bank_free_list.sv:84`), and 101 in control logic, a constant inverted in
+  `map_count > 1` (`wib_bank_free_list.sv:77`). The runs still pass their bars (28 of 30, 19 of 20).
+  The bank's survivor 16, bit 7 of a chain count stuck at 0, cannot be caught: a chain keeps each
+  micro-op in an entry of its own and adds its end entry, so a count in a bank of 128 entries is at
+  most 127, and the park credits hold it lower (124 in the bank limits test). The top's earlier
   survivors 19 and 92 changed the group queue's per-entry gap count-down, which f26b31e removed (the
   head's gap counts down in its copy only), so they are no longer drawn; no test aims at the new gap
   total.
 - The pipeline model follows the new decision rules at a small size (hold level 5, queue 15, no lane
   registers and no recorded empty cycles); the queue's full-size bound rests on the derivation and the
   bench, not on a model.
-- The second revision is not signed off. Its grid study reads 1.50% of VDD and 1.93% of VSS drop,
-  with 0.07% left in hand at banks 7 and 2 (run 015, and again on the build of 0db7770 with the new
-  RTL). The partition's whole run at 9e74cd5 gives SIGNOFF PASS (28 checks, +19.7 ps setup, +4.7 ps
-  hold, IR 0.76%; run 016). The second revision's top, rebuilt with the new RTL (+8.3 ps setup after
-  ECO, no overflow, no router marker, pins compared and kept), has no whole run, so sign-off's IR-drop
-  check has not judged its grid.
+- The second revision's top reads 1.94% of VSS drop against 2% (run 018), with 0.06% left in hand.
 - The top's GDS reaches up to 23 nm past its south and north edges (rows and tracks start on the die
   edge); `make views` reports it and the integration notes list it.
-- The release (both revisions signed off from one commit) is not reached.
+- The release (both revisions signed off from one commit, `signoff run --release`) is not reached.
+- `make signoff` has not been run end to end as one command on this machine; run 018 ran its steps by
+  hand in its order, with the tops side by side.
 
-A CI trial of 28580a9 on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in about
-1 h 45 min beside the sign-off runs; the commits after it change the pipeline model, documents and run
+A CI trial of 2c8e115 on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in 84
+minutes beside the second revision's sign-off run; the commits after it change documents and run
 records only.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.6 ps at sign-off (slack 48 of 48), +10.1 ps in the flow, +19.5 ps flat between registers | run 016, 0d275fe |
-| hold at FF | met | bank +7.1 ps, top +4.5 ps at sign-off, +4.8 ps in the flow, +4.4 ps flat | run 016, 0d275fe |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS | run 016, 0d275fe |
+| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.6 ps at sign-off (slack 48 of 48), +10.1 ps in the flow, +19.5 ps flat between registers; second revision: partition +19.7 ps, top +12.5 ps at sign-off, +11.6 ps flat | run 016, 0d275fe; run 018, 2c8e115 |
+| hold at FF | met | bank +7.1 ps, top +4.5 ps at sign-off, +4.8 ps in the flow, +4.4 ps flat; second revision: partition +4.7 ps, top +8.5 ps at sign-off, +4.6 ps flat | run 016, 0d275fe; run 018, 2c8e115 |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS; second revision: partition 0.76%, top 1.50% of VDD, 1.94% of VSS | run 016, 0d275fe; run 018, 2c8e115 |
 | cells | planned 17,300 a bank, 83,400 top (specification's corrected plan) | bank 17,271, top 88,280 (sign-off count, at most 125,100) | run 016, 0d275fe |
-| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 28 of 30, 19 of 20 | run 016, 0d275fe |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 28 of 30, 19 of 20 (the same in run 018) | run 016, 0d275fe; run 018 |
 | fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 016 |
 | sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 016 |
-| SLVT share | at most 28% of cells | bank 1.5%; top 15.0% of its own cells, 7.32% with the partitions | run 016, build of f26b31e |
+| SLVT share | at most 28% of cells | bank 1.5%; top 15.0% of its own cells, 7.32% with the partitions; second revision 6.94% with the partitions | run 016, build of f26b31e; run 018 |
 | partition starting utilization | 58% | 58.0% | 001 |
 | channels between partitions | at most 10 um | 5.13 um | run 013 |
 | outline, width to height | about 1:2 | 1:2.00 (245.484 x 490.590 um), the merge control in a block below the column instead of a spine | run 016 |
-| router DRC | none | bank 0, top 0 | run 016 |
+| router DRC | none | bank 0, top 0, in both revisions | run 016, run 018 |
 | arrival queue | never overflows | at most 48 of 200 in the bench; bound derived in the specification | `make queue-depth`, run 016 |
 
 Figures through the SRAMs rest on their typical-only timing view and are estimates. Run records and
