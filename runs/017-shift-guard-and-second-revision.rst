@@ -67,6 +67,11 @@ cell area                  18,042 um2      18,362 um2
 router markers             0               0
 =========================  ==============  ===============
 
+.. image:: wib_top_rev2_routed.png
+   :width: 300
+
+The second revision's top after the ECO stage of 2c8e115 (``make picture-top-rev2``).
+
 The first top runs were started while the partitions' runs were still going, and were stopped, since
 the command looks up each partition's run once, at the start. Both tops were run again at 2c8e115
 once the partitions' reports were in place.
