@@ -2885,6 +2885,57 @@ module wib_tb;
       end
     end
     end_test();
+
+    // after a core reset the allocators take entries from the two ends of the free vector. a group of four
+    // and a chain of 120 then take 126 entries, the chain's parks emptying the free vector and the low
+    // allocator, so the last park opens a new group on the high allocator's two entries, 125 and 124. the
+    // group of four then returns its five entries one at a time into empty allocators, and a new group, a
+    // park joining it and a park joining the last group are written over them, so an entry handed out
+    // twice shows as a lost or repeated micro-op
+    begin_test("bank 0 full on the high allocator's last two entries, then refilled from one released group");
+    wait_idle();
+    step();
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    steps(4);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    wait_all_ready(100);
+    steps(10);
+    ops.delete();
+    for (int i = 0; i < 4; i++) begin
+      ops.push_back(park(0, 71, 71));
+    end
+    more.delete();
+    for (int i = 0; i < 120; i++) begin
+      more.push_back(park(0, 72, 72));
+    end
+    more.push_back(park(0, 73, 73));
+    wait_accepted(ops);
+    wait_accepted(more, 600);
+    steps(10);
+    expect_read(12'h100, 32'd128);
+    fill_now(71);
+    wait_emitted(ops);
+    expect_tag(ops, 71);
+    steps(10);
+    ops.delete();
+    ops.push_back(park(0, 74, 74));
+    ops.push_back(park(0, 74, 74));
+    ops.push_back(park(0, 73, 73));
+    wait_accepted(ops, 100);
+    steps(10);
+    expect_read(12'h100, 32'd127);
+    fill_two(72, 73);
+    fill_now(74);
+    more = {more, ops};
+    wait_emitted(more, 600);
+    foreach (more[i]) begin
+      expect_tag(more[i:i], int'(more[i].miss0));
+    end
+    wait_idle();
+    expect_read(12'h100, 32'h0);
+    end_test();
   endtask
 
   // every lane offers a park on two new misses each cycle, and their fills follow two a cycle. each such
