@@ -558,8 +558,9 @@ commit f26b31e, and BF-5 is that change's own review against the budgets.
 Survivors of the mutant check
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three survivors were answered from the specification. For each test below,
-the mutant was applied by hand to a copy of the RTL of 81ddb9e and run
+Five survivors were answered from the specification. For each test below,
+the mutant was applied by hand to bank 0 of a copy of the RTL (of 81ddb9e
+for top 102 and bank 29, of 52567a5 for bank 0 and bank 101) and run
 ``cases`` (seed 1) was simulated without assertions. The bench failed on its
 own checks with the mutant and passed without it.
 
@@ -592,6 +593,28 @@ own checks with the mutant and passed without it.
        miss 64 never came out. With assertions on, the free list's checks
        that a park finds its entries ready and that no free entry is freed
        again fired as well.
+   * - Bank 0: bit 0 of the high allocator's first entry stuck at 0 on the
+       read for a park's first entry, so a park that finds the low allocator
+       empty takes an even entry that the high allocator still holds.
+     - "bank 0 full on the high allocator's last two entries, then refilled
+       from one released group". After a core reset, a group of four and a
+       chain of 120 take 126 entries and empty the free vector and the low
+       allocator, so the last park opens a group on entries 125 and 124. The
+       group of four is released, its five entries return one at a time into
+       empty allocators, and a new group, a park joining it and a park
+       joining the last group take them.
+     - The last park took entry 124 twice, the joining park overwrote its
+       micro-op, and a micro-op of the group of four was reinserted twice
+       while one of the last parks never came out. The core reset is part of
+       the case: on the state that the earlier tests leave, the high
+       allocator holds two even entries.
+   * - Bank 101: ``map_count > 1`` compared with 0, so with one entry in the
+       free vector both allocators take it.
+     - The same test. The first entry returned by the released group goes to
+       both empty allocators, and the new group takes it twice.
+     - A micro-op of the group of four was reinserted twice and one of the
+       last parks never came out. The earlier tests reached the state, but
+       only the free list's assertions fired and the bench passed.
    * - Bank 16: bit 7 of the chain count of slot 32 stuck at 0 on the read
        for release 1.
      - None. A chain keeps each micro-op in an entry of its own and adds its
