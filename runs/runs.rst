@@ -372,3 +372,36 @@ passes through it is an estimate.
      - n/a
      - 18,085
      - 017-shift-guard-and-second-revision
+   * - 019
+     - 52567a5
+     - wib_top
+     - whole sign-off run, SIGNOFF PASS (same GDS as run 016)
+     - +10.6
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 18,085
+     - 019-base-top-and-free-list-test
+   * - 019
+     - eb56c65
+     - wib_bank
+     - whole sign-off run with the free list test, SIGNOFF PASS
+     - +25.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 3,946
+     - 019-base-top-and-free-list-test
+   * - 019
+     - eb56c65
+     - wib_bank_rev2
+     - whole sign-off run with the free list test, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 3,982
+     - 019-base-top-and-free-list-test

@@ -14,13 +14,12 @@ in one column and the staging buffers and arbiter in the east spine.
 
 ## Status
 
-Both revisions are signed off. The base revision is signed off at 1:2 by the whole runs of 0d275fe (run
-016, `--record`): SIGNOFF PASS for the bank with 28 checks and for the top with 29, `levels` included.
-Run 018 rebuilt every level of both revisions from a clean checkout and gives SIGNOFF PASS for both
-partitions at 53983a3 (28 checks each) and for the second revision's top at 2c8e115 (30 checks,
-`levels` included), and the own scripts pass on both revisions' builds, which signs off the second
-revision. The base top has no whole run at the present RTL (Open below). Nothing is listed in
-`signoff/pending`.
+Both revisions are signed off at the present RTL. Whole runs of the sign-off command (`--record`) give
+SIGNOFF PASS at every level: the base top at 52567a5 with 29 checks, `levels` included (run 019), the
+second revision's top at 2c8e115 with 30 checks (run 018), and both partitions at eb56c65 with 28
+checks each (run 019), whose bench holds a new test that catches the partition's former survivors 0
+and 101. The own scripts pass on both revisions' builds (run 018, the same layouts). Nothing is listed
+in `signoff/pending`.
 
 The RTL was changed after freeze at f26b31e, with the bench's failing backlog and merge burst tests
 as its reason: the merge control's arrival queue could overflow and lose a fill (design review BF-2 to
@@ -51,14 +50,15 @@ Closed:
   passes with it (run 017).
 - Layout of the base revision at 0d275fe: setup and hold in both modes (top slack 48 of 48), IR drop
   (top 1.02% of VDD and 1.76% of VSS, bank 0.69%), LVS, DRC, routing, clocks and the constraint audits,
-  size and power pass in the sign-off runs of run 016; excerpts in `runs/excerpts/` (the base top's
-  from run 016, the partitions' from run 018).
-- Second revision (run 018): the partition at 53983a3 (SIGNOFF PASS, 28 checks, +19.7 ps setup, +4.7 ps
-  hold, IR 0.76%) and the top at 2c8e115 (SIGNOFF PASS, 30 checks, +12.5 ps setup at SS, +8.5 ps hold
-  at FF, IR drop 1.50% of VDD and 1.94% of VSS, mutants 30 of 30 and 20 of 20, 224.2 mW). Flat timing
-  of the second revision found a hold miss of 2.8 ps at FF between the register block and the stall
-  counters, which the flow's own extraction did not show; the second revision's ECO now repairs hold to
-  10 ps, which added 5,491 hold cells to its top.
+  size and power pass in the sign-off runs of run 016, and again with the same figures in the whole
+  runs of run 019; excerpts in `runs/excerpts/` (both partitions' and the base top's from run 019,
+  the second revision's top from run 018).
+- Second revision (runs 018 and 019): the partition at 53983a3 and again at eb56c65 (SIGNOFF PASS, 28
+  checks, +19.7 ps setup, +4.7 ps hold, IR 0.76%) and the top at 2c8e115 (SIGNOFF PASS, 30 checks,
+  +12.5 ps setup at SS, +8.5 ps hold at FF, IR drop 1.50% of VDD and 1.94% of VSS, mutants 30 of 30
+  and 20 of 20, 224.2 mW). Flat timing of the second revision found a hold miss of 2.8 ps at FF
+  between the register block and the stall counters, which the flow's own extraction did not show;
+  the second revision's ECO now repairs hold to 10 ps, which added 5,491 hold cells to its top.
 - Flat timing across the hierarchy from the sign-off extractions of run 018: base +19.5 ps setup and
   +11.0 ps hold at SS, +4.4 ps hold at FF; second revision +11.6 ps, +18.0 ps and +4.6 ps. Every
   driver without parasitics is sorted into a class, and the check fails on any driver outside the
@@ -79,30 +79,23 @@ Closed:
   the first reinsertion stays 9 cycles (run 016).
 - A bound on a deferred late park (interface, section Release rule: sent by t + 18 after the fill
   that returns its slot), checked in run `models`.
-- Mutants at f26b31e's RTL: the top's check caught 30 of 30 and 19 of 20 in control logic, and its one
-  survivor (102, a lost store in one entry of bank 5) is caught by case 8 of run `cases`, and in the
-  top's whole run at 0d275fe all 30 and all 20 are caught. The bank's survivor 29 is caught by a test
-  of run `cases` as well.
+- Mutants: the top's whole runs catch 30 of 30 and 20 of 20 in control logic (run 016 at 0d275fe, run
+  019 at 52567a5). The partition's whole runs at eb56c65 catch 29 of 30 and 20 of 20 (run 019): the
+  test "bank 0 full on the high allocator's last two entries, then refilled from one released group"
+  of run `cases` catches the former survivors 0 (bit 0 of the free list's high entry stuck at 0) and
+  101 (a constant inverted in `map_count > 1`), as the earlier cases catch 102 and 29. The remaining
+  survivor 16 cannot be caught (Open below).
 - Hand-off views of both revisions (`make -k views` on the builds of run 018): the delivered
   constraints stand alone, with each clock's reference pin written out from the routed level, and
   every check of the views passes but the top's outline (below). The integration notes list them.
 
 Open:
 
-- The base top has no whole sign-off run at the present RTL. Its run at 6d3b7a1 (run 017) was cut off
-  when its machine shut down, with every check that had reported passed. In run 018 its first run
-  began before the partitions' runs had ended and was stopped, and its second was stopped to free
-  memory beside the second revision's run, after lock, design, size, structure, placement, crossings
-  and equivalence had passed. The two tops' runs do not fit side by side in 47 GB at 6 and 7 threads.
-  Its layout is the one signed off in run 016, and the netlists are byte-identical.
 - The flow extracts its routed database, and the sign-off command the layout read back from its DEF,
   which gives about 15% more parasitics and 9 to 11 ps later clock arrivals at FF on the second
   revision's top. The base top's ECO keeps its hold margin of 3 ps, with +4.5 ps at sign-off (run
   016). Extracting as the sign-off does in the flow changes both layouts and is not done.
-- The bank's whole runs draw two survivors that have no test yet: 0, bit 0 of the free list's high
-  entry stuck at 0 (`wib_bank_free_list.sv:84`), and 101 in control logic, a constant inverted in
-  `map_count > 1` (`wib_bank_free_list.sv:77`). The runs still pass their bars (28 of 30, 19 of 20).
-  The bank's survivor 16, bit 7 of a chain count stuck at 0, cannot be caught: a chain keeps each
+- The bank's survivor 16, bit 7 of a chain count stuck at 0, cannot be caught: a chain keeps each
   micro-op in an entry of its own and adds its end entry, so a count in a bank of 128 entries is at
   most 127, and the park credits hold it lower (124 in the bank limits test). The top's earlier
   survivors 19 and 92 changed the group queue's per-entry gap count-down, which f26b31e removed (the
@@ -114,23 +107,27 @@ Open:
 - The second revision's top reads 1.94% of VSS drop against 2% (run 018), with 0.06% left in hand.
 - The top's GDS reaches up to 23 nm past its south and north edges (rows and tracks start on the die
   edge); `make views` reports it and the integration notes list it.
-- The release (both revisions signed off from one commit, `signoff run --release`) is not reached.
-- `make signoff` has not been run end to end as one command on this machine; run 018 ran its steps by
-  hand in its order, with the tops side by side.
-
-A CI trial of 2c8e115 on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in 84
-minutes beside the second revision's sign-off run; the commits after it change documents and run
-records only.
+- The release (both revisions signed off from one commit, `signoff run --release`) is not reached:
+  the levels' whole runs come from three commits (above), which differ in the bench, documents and run
+  records, and in the second revision's ECO margin.
+- `make signoff` has not been run end to end as one command on this machine; runs 018 and 019 ran its
+  steps by hand in its order. The two tops' runs do not fit side by side in 47 GB at 6 and 7 threads,
+  and a top's run needs its partition's finished run in the same build folder.
+- The bench's stimulus block on the falling clock edge stores with blocking assignments values that
+  another block reads on the same edge, so a Verilator build may read either value; the simulator's
+  Verilator build notes it (`tb/wib_tb.sv`, the `negedge clk` block). Verilator also warns of possible
+  side effects (SIDEEFFECT) in two index expressions of the reference model's loops over its groups,
+  which only read. The bench passes in both simulators; neither place was changed.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.6 ps at sign-off (slack 48 of 48), +10.1 ps in the flow, +19.5 ps flat between registers; second revision: partition +19.7 ps, top +12.5 ps at sign-off, +11.6 ps flat | run 016, 0d275fe; run 018, 2c8e115 |
-| hold at FF | met | bank +7.1 ps, top +4.5 ps at sign-off, +4.8 ps in the flow, +4.4 ps flat; second revision: partition +4.7 ps, top +8.5 ps at sign-off, +4.6 ps flat | run 016, 0d275fe; run 018, 2c8e115 |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS; second revision: partition 0.76%, top 1.50% of VDD, 1.94% of VSS | run 016, 0d275fe; run 018, 2c8e115 |
-| cells | planned 17,300 a bank, 83,400 top (specification's corrected plan) | bank 17,271, top 88,280 (sign-off count, at most 125,100) | run 016, 0d275fe |
-| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 28 of 30, 19 of 20 (the same in run 018) | run 016, 0d275fe; run 018 |
+| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.6 ps at sign-off (slack 48 of 48), +10.1 ps in the flow, +19.5 ps flat between registers; second revision: partition +19.7 ps, top +12.5 ps at sign-off, +11.6 ps flat | run 016, 0d275fe, the same in run 019; run 018, 2c8e115 |
+| hold at FF | met | bank +7.1 ps, top +4.5 ps at sign-off, +4.8 ps in the flow, +4.4 ps flat; second revision: partition +4.7 ps, top +8.5 ps at sign-off, +4.6 ps flat | run 016, 0d275fe, the same in run 019; run 018, 2c8e115 |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS; second revision: partition 0.76%, top 1.50% of VDD, 1.94% of VSS | run 016, 0d275fe, the same in run 019; run 018, 2c8e115 |
+| cells | planned 17,300 a bank, 83,400 top (specification's corrected plan) | bank 17,271, top 88,280 (sign-off count, at most 125,100) | run 016, 0d275fe, the same in run 019 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 29 of 30, 20 of 20; second partition 29 of 30, 20 of 20 | run 019, 52567a5 and eb56c65 |
 | fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 016 |
 | sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 016 |
 | SLVT share | at most 28% of cells | bank 1.5%; top 15.0% of its own cells, 7.32% with the partitions; second revision 6.94% with the partitions | run 016, build of f26b31e; run 018 |
