@@ -69,5 +69,9 @@ run time                      60 min at -j 6      93 min at -j 4
 Both former survivors are caught by ``test=cases``. The one survivor left, 16 (bit 7 of a chain count
 stuck at 0), cannot reach a port, because a chain count in a bank of 128 entries is at most 127.
 
+A CI trial of eb56c65 (a clean clone, an empty HOME, CI_JOBS=4) passed 20 of 20 steps in 94 minutes.
+Its function step at the top caught 30 of 30 and 20 of 20 mutants with the new bench, and its bench
+check took 1,179 s beside the partitions' runs.
+
 Not run: the tops' whole runs at eb56c65, whose benches now hold the new test; the own scripts, whose
 inputs are the layouts of run 018; ``make signoff`` as one command; the release run.

@@ -119,6 +119,10 @@ Open:
   side effects (SIDEEFFECT) in two index expressions of the reference model's loops over its groups,
   which only read. The bench passes in both simulators; neither place was changed.
 
+A CI trial of eb56c65 on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in 94
+minutes, its top function step with 30 of 30 and 20 of 20 mutants caught; the commits after it change
+documents and run records only.
+
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
