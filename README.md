@@ -117,7 +117,10 @@ Open:
   another block reads on the same edge, so a Verilator build may read either value; the simulator's
   Verilator build notes it (`tb/wib_tb.sv`, the `negedge clk` block). Verilator also warns of possible
   side effects (SIDEEFFECT) in two index expressions of the reference model's loops over its groups,
-  which only read. The bench passes in both simulators; neither place was changed.
+  which only read. The bench passes in both simulators; neither place was changed. The new free list
+  test catches survivor 0 only while the high allocator holds the odd entry 125 when the bank fills;
+  a change to the allocators, the credit reserve or the test's group sizes could leave it passing
+  without catching that mutant.
 
 A CI trial of eb56c65 on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in 94
 minutes, its top function step with 30 of 30 and 20 of 20 mutants caught; the commits after it change
