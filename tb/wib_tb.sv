@@ -3132,6 +3132,7 @@ module wib_tb;
     wib_op x;
     wib_op y;
     longint cycle;
+    int rounds;
     credit_delay_min = 1;
     credit_delay_max = 2;
 
@@ -3319,6 +3320,43 @@ module wib_tb;
     expect_tag('{b}, 28);
     end_test();
 
+    // the fills of an arrival are decided in the cycle after its last step, which may be the step of the next
+    // arrival's merge onto their own group; the group then loses two counts and gains the other in one cycle
+    begin_test("order: a merge onto a group whose two other misses fill in the arrival before");
+    rounds = 0;
+    for (int gap = 0; gap < 4; gap++) begin
+      for (int with_park = 0; with_park < 2; with_park++) begin
+        wib_op early[$];
+        a = park(1, 40, 41);
+        b = park(1, 41, 42);
+        c = park(2, 43, 43);
+        wait_accepted('{a, b, c});
+        wait_idle();
+        early.delete();
+        if (with_park == 1) begin
+          p = make(3, 44, 44);
+          early.push_back(p);
+        end
+        x = make(0, 43, 42);
+        present_after_fills(early, 40, 41, gap, '{x});
+        steps(10);
+        expect_waiting('{a, b, c, x});
+        fill_now(43);
+        steps(20);
+        expect_waiting('{a, b, c, x});
+        fill_now(42);
+        wait_emitted('{a, b, c, x}, 60);
+        expect_tag('{a, b, c, x}, 42);
+        if (with_park == 1) begin
+          fill_now(44);
+          wait_emitted('{p}, 60);
+          expect_tag('{p}, 44);
+        end
+        rounds++;
+      end
+    end
+    end_test($sformatf("%0d rounds, the merging park 0 to 3 cycles after the fills", rounds));
+
     drain();
     check_counters(1'b0);
   endtask
@@ -3358,6 +3396,63 @@ module wib_tb;
     foreach (list[i]) begin
       if (list[i].accept_cycle != cycle) begin
         fail($sformatf("%s was not accepted in cycle %0d as the test needs", list[i].describe(), cycle));
+      end
+    end
+  endtask
+
+  // an arrival of parks with two fills, then parks of a later arrival the given number of cycles after it
+  task automatic present_after_fills(wib_op early[$], int fill0, int fill1, int gap, wib_op late[$]);
+    longint first_cycle;
+    longint late_cycle;
+    for (int waited = 0; waited < 200; waited++) begin
+      bit ready;
+      ready = 1'b1;
+      foreach (early[i]) begin
+        if (park_ready[early[i].lane] !== 1'b1 || model.presented[early[i].lane] != null ||
+            lane_queue[early[i].lane].size() > 0) begin
+          ready = 1'b0;
+        end
+      end
+      foreach (late[i]) begin
+        if (park_ready[late[i].lane] !== 1'b1 || model.presented[late[i].lane] != null ||
+            lane_queue[late[i].lane].size() > 0) begin
+          ready = 1'b0;
+        end
+      end
+      if (ready) begin
+        break;
+      end
+      step();
+    end
+    foreach (early[i]) begin
+      lane_queue[early[i].lane].push_back(early[i]);
+    end
+    request_fill(0, fill0);
+    request_fill(1, fill1);
+    late_cycle = -1;
+    for (int offset = 0; offset <= gap; offset++) begin
+      if (offset == gap) begin
+        foreach (late[i]) begin
+          lane_queue[late[i].lane].push_back(late[i]);
+        end
+      end
+      step();
+      if (offset == 0) begin
+        first_cycle = edge_count + 1;
+      end
+      if (offset == gap) begin
+        late_cycle = edge_count + 1;
+      end
+    end
+    step();
+    foreach (early[i]) begin
+      if (early[i].accept_cycle != first_cycle) begin
+        fail($sformatf("%s was not accepted in cycle %0d as the test needs", early[i].describe(), first_cycle));
+      end
+    end
+    foreach (late[i]) begin
+      if (late[i].accept_cycle != late_cycle) begin
+        fail($sformatf("%s was not accepted in cycle %0d as the test needs", late[i].describe(), late_cycle));
       end
     end
   endtask
