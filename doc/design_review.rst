@@ -623,3 +623,32 @@ own checks with the mutant and passed without it.
        hold it lower, and the bank limits test reaches 124.
      - The mutant cannot change an output that the ports can reach, and it
        stays a survivor.
+
+One fault outside the sign-off command's draw was reported from a clean
+checkout of bb28388 as passing every CI test. It was applied by hand to the
+slot table of a copy of the RTL of d8e47cb and run ``ordering`` (seed 1) was
+simulated. The bench failed on its own port checks, with no assertion
+firing, and passed without the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Fault
+     - Test (run ordering)
+     - Result
+   * - Slot table: the merged count sign-extends the target's delta from
+       its bit 0 instead of bit 1. The target of a merge is never grown in
+       the merge's cycle, so its delta is 0, -1 or -2, and only -2 (two
+       drops on the target) changes the sum, by +4.
+     - "order: a merge onto a group whose two other misses fill in the
+       arrival before". A group waits on 40, 41 and 42, another on 43. An
+       arrival of a park on 44 with fills of 40 and 41 is followed 0 to 3
+       cycles later by a park on 43 and 42, and in a second round without
+       the park on 44. With the park and a gap of one cycle, the fills are
+       decided in the merge's step, so the slot table takes the merge and
+       both drops on its target in one cycle.
+     - The merged group kept a count of 4 after the fills of 43 and 42, so
+       it was never released and its four micro-ops never came out. Only
+       that one of the eight rounds brings both drops into the merge's
+       cycle, which a change to the decision timing could move.
