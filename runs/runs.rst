@@ -405,3 +405,47 @@ passes through it is an estimate.
      - 0
      - 3,982
      - 019-base-top-and-free-list-test
+   * - 020
+     - 4ebb0b2
+     - wib_bank
+     - whole sign-off run with the ordering test of the slot table fault, SIGNOFF PASS
+     - +25.2
+     - 0
+     - +7.1
+     - none
+     - 0
+     - 3,946
+     - 020-slot-table-merge-test
+   * - 020
+     - 4ebb0b2
+     - wib_top
+     - whole sign-off run with the ordering test of the slot table fault, SIGNOFF PASS
+     - +10.6
+     - 0
+     - +4.5
+     - none
+     - 0
+     - 18,085
+     - 020-slot-table-merge-test
+   * - 020
+     - 4ebb0b2
+     - wib_bank_rev2
+     - whole sign-off run with the ordering test of the slot table fault, SIGNOFF PASS
+     - +19.7
+     - 0
+     - +4.7
+     - none
+     - 0
+     - 3,982
+     - 020-slot-table-merge-test
+   * - 020
+     - 4ebb0b2
+     - wib_top_rev2
+     - whole sign-off run with the ordering test of the slot table fault, SIGNOFF PASS
+     - +12.5
+     - 0
+     - +8.5
+     - none
+     - 0
+     - 18,362
+     - 020-slot-table-merge-test
