@@ -16,11 +16,12 @@ builds of both levels of both revisions whose layout inputs are those of commit
 ba14ca1 (``make gds-top`` and ``make gds-rev2``), called the builds of ba14ca1
 below. The base revision's layout inputs there are those of commit 0d275fe, and
 its layout is the one signed off in the whole runs of 0d275fe (run 016) and
-again at the present RTL (run 019, top at 52567a5, partition at eb56c65). The second revision's top was rebuilt from its ECO stage at
-2c8e115 with hold buffers added (run 018); its rows below that name the build
-of 2c8e115 come from that build, and its pins, outline, clock trees and scan
-chains are those of the build of ba14ca1. Every sign-off figure names the run
-that made it.
+again at the present RTL (runs 019 and 020). The second revision's top was
+rebuilt from its ECO stage at 2c8e115 with hold buffers added (run 018), and
+signed off again with the same GDS at 4ebb0b2 (run 020). Its rows below that
+name the build of 2c8e115 come from that build, and its pins, outline, clock
+trees and scan chains are those of the build of ba14ca1. Every sign-off figure
+names the run that made it.
 
 
 Outline and placement
@@ -631,8 +632,8 @@ Known limits
    * - Sign-off at the 1:2 outline
      - See the README's status for the whole runs of 0d275fe (run 016), which
        follow the fix of the merge control's arrival queue (design review BF-2
-       to BF-5), for the base revision's whole runs of run 019, and for the
-       second revision's whole runs of runs 018 and 019.
+       to BF-5), and for the whole runs of every level of both revisions at
+       4ebb0b2 (run 020).
    * - IR drop of the second revision
      - 1.94% of VSS against 2% at the top (run 018).
    * - IR drop at the 1:2 outline
@@ -649,8 +650,8 @@ Known limits
        125,100 (run 016). Synthesis gives 88,568 cells by the flow's count,
        the partitions aside (builds of ba14ca1).
    * - Mutants
-     - 30 of 30 caught at the top, and 20 of 20 in control logic (runs 016
-       and 019). The partition's check caught 29 of 30 and 20 of 20 (run
-       019, eb56c65). Its survivor 16 (bit 7 of a chain count stuck at 0)
+     - 30 of 30 caught at the top, and 20 of 20 in control logic (runs 016,
+       019 and 020). The partition's check caught 29 of 30 and 20 of 20 (runs
+       019 and 020). Its survivor 16 (bit 7 of a chain count stuck at 0)
        cannot be caught, because a chain count in a partition of 128 entries
        is at most 127.

@@ -14,12 +14,13 @@ in one column and the staging buffers and arbiter in the east spine.
 
 ## Status
 
-Both revisions are signed off at the present RTL. Whole runs of the sign-off command (`--record`) give
-SIGNOFF PASS at every level: the base top at 52567a5 with 29 checks, `levels` included (run 019), the
-second revision's top at 2c8e115 with 30 checks (run 018), and both partitions at eb56c65 with 28
-checks each (run 019), whose bench holds a new test that catches the partition's former survivors 0
-and 101. The own scripts pass on both revisions' builds (run 018, the same layouts). Nothing is listed
-in `signoff/pending`.
+Both revisions are signed off at the present RTL and bench. Whole runs of the sign-off command
+(`--record`) at 4ebb0b2 give SIGNOFF PASS at every level (run 020): both partitions with 28 checks each,
+the base top with 29 and the second revision's top with 30, `levels` included. The bench there holds
+a test in run `ordering` that catches a slot table fault reported from a clean checkout of bb28388 as
+passing every CI test (design review, section Survivors of the mutant check). The layouts are those
+of runs 016 and 018 (the same GDS SHA-256). The own scripts pass on both revisions' builds (run 018,
+the same layouts). Nothing is listed in `signoff/pending`.
 
 The RTL was changed after freeze at f26b31e, with the bench's failing backlog and merge burst tests
 as its reason: the merge control's arrival queue could overflow and lose a fill (design review BF-2 to
@@ -51,12 +52,11 @@ Closed:
 - Layout of the base revision at 0d275fe: setup and hold in both modes (top slack 48 of 48), IR drop
   (top 1.02% of VDD and 1.76% of VSS, bank 0.69%), LVS, DRC, routing, clocks and the constraint audits,
   size and power pass in the sign-off runs of run 016, and again with the same figures in the whole
-  runs of run 019; excerpts in `runs/excerpts/` (both partitions' and the base top's from run 019,
-  the second revision's top from run 018).
-- Second revision (runs 018 and 019): the partition at 53983a3 and again at eb56c65 (SIGNOFF PASS, 28
-  checks, +19.7 ps setup, +4.7 ps hold, IR 0.76%) and the top at 2c8e115 (SIGNOFF PASS, 30 checks,
-  +12.5 ps setup at SS, +8.5 ps hold at FF, IR drop 1.50% of VDD and 1.94% of VSS, mutants 30 of 30
-  and 20 of 20, 224.2 mW). Flat timing of the second revision found a hold miss of 2.8 ps at FF
+  runs of runs 019 and 020; excerpts of every level's run 020 in `runs/excerpts/`.
+- Second revision (runs 018 to 020): the partition at 53983a3, eb56c65 and 4ebb0b2 (SIGNOFF PASS, 28
+  checks, +19.7 ps setup, +4.7 ps hold, IR 0.76%) and the top at 2c8e115 and 4ebb0b2 (SIGNOFF PASS, 30
+  checks, +12.5 ps setup at SS, +8.5 ps hold at FF, IR drop 1.50% of VDD and 1.94% of VSS, mutants 30 of
+  30 and 20 of 20, 224.2 mW). Flat timing of the second revision found a hold miss of 2.8 ps at FF
   between the register block and the stall counters, which the flow's own extraction did not show;
   the second revision's ECO now repairs hold to 10 ps, which added 5,491 hold cells to its top.
 - Flat timing across the hierarchy from the sign-off extractions of run 018: base +19.5 ps setup and
@@ -79,12 +79,16 @@ Closed:
   the first reinsertion stays 9 cycles (run 016).
 - A bound on a deferred late park (interface, section Release rule: sent by t + 18 after the fill
   that returns its slot), checked in run `models`.
-- Mutants: the top's whole runs catch 30 of 30 and 20 of 20 in control logic (run 016 at 0d275fe, run
-  019 at 52567a5). The partition's whole runs at eb56c65 catch 29 of 30 and 20 of 20 (run 019): the
-  test "bank 0 full on the high allocator's last two entries, then refilled from one released group"
-  of run `cases` catches the former survivors 0 (bit 0 of the free list's high entry stuck at 0) and
-  101 (a constant inverted in `map_count > 1`), as the earlier cases catch 102 and 29. The remaining
-  survivor 16 cannot be caught (Open below).
+- Mutants: the tops' whole runs catch 30 of 30 and 20 of 20 in control logic (runs 016, 019 and 020).
+  The partitions' whole runs catch 29 of 30 and 20 of 20 (runs 019 and 020): the test "bank 0 full on
+  the high allocator's last two entries, then refilled from one released group" of run `cases`
+  catches the former survivors 0 (bit 0 of the free list's high entry stuck at 0) and 101 (a constant
+  inverted in `map_count > 1`), as the earlier cases catch 102 and 29. The remaining survivor 16
+  cannot be caught (Open below).
+- A slot table fault outside the sign-off command's draw, the sign of a merge target's delta taken
+  from bit 0 instead of bit 1, fails the test "order: a merge onto a group whose two other misses
+  fill in the arrival before" of run `ordering` (d8e47cb), in the simulator's four-state run and in a
+  Verilator build with the sign-off command's options, by the bench's own port checks (run 020).
 - Hand-off views of both revisions (`make -k views` on the builds of run 018): the delivered
   constraints stand alone, with each clock's reference pin written out from the routed level, and
   every check of the views passes but the top's outline (below). The integration notes list them.
@@ -107,12 +111,12 @@ Open:
 - The second revision's top reads 1.94% of VSS drop against 2% (run 018), with 0.06% left in hand.
 - The top's GDS reaches up to 23 nm past its south and north edges (rows and tracks start on the die
   edge); `make views` reports it and the integration notes list it.
-- The release (both revisions signed off from one commit, `signoff run --release`) is not reached:
-  the levels' whole runs come from three commits (above), which differ in the bench, documents and run
-  records, and in the second revision's ECO margin.
-- `make signoff` has not been run end to end as one command on this machine; runs 018 and 019 ran its
-  steps by hand in its order. The two tops' runs do not fit side by side in 47 GB at 6 and 7 threads,
-  and a top's run needs its partition's finished run in the same build folder.
+- The release run (`signoff run --release`) has not been made. Run 020 gives whole runs of all four
+  levels at one commit, 4ebb0b2, but not as a release.
+- `make signoff` has not been run end to end as one command; runs 018 to 020 ran its sign-off steps by
+  hand in its order, and run 020 left out the own scripts. The two tops' runs do not fit side by side
+  in 47 GB at 6 and 7 threads, and a top's run needs its partition's finished run in the same build
+  folder.
 - The bench's stimulus block on the falling clock edge stores with blocking assignments values that
   another block reads on the same edge, so a Verilator build may read either value; the simulator's
   Verilator build notes it (`tb/wib_tb.sv`, the `negedge clk` block). Verilator also warns of possible
@@ -120,21 +124,27 @@ Open:
   which only read. The bench passes in both simulators; neither place was changed. The new free list
   test catches survivor 0 only while the high allocator holds the odd entry 125 when the bank fills;
   a change to the allocators, the credit reserve or the test's group sizes could leave it passing
-  without catching that mutant.
+  without catching that mutant. The ordering test catches the slot table fault in one of its eight
+  rounds only (a park in the earlier arrival and the merging park one cycle after it), the one that
+  brings the merge and both fills' drops on its target into one cycle; a change to the decision
+  timing could leave it passing without catching that fault. The bench cannot see the slot table, so
+  it does not check that the round still meets the case.
 
-A CI trial of eb56c65 on a clean clone with an empty HOME (CI_JOBS=4) passed 20 of 20 steps in 94
-minutes, its top function step with 30 of 30 and 20 of 20 mutants caught; the commits after it change
-documents and run records only.
+A CI trial of 4ebb0b2 on a clean clone with an empty HOME (CI_JOBS=4) passed 19 of 20 steps in 38
+minutes, its top function step with 30 of 30 and 20 of 20 mutants caught. The partition's function
+step failed in 1 s, because its output folder held files of an aborted first start of the same trial;
+run again in that clone with CI's command, it passed (29 of 30 and 20 of 20 mutants). The commits
+after 4ebb0b2 change documents and run records only.
 
 ## Targets and measured results
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.6 ps at sign-off (slack 48 of 48), +10.1 ps in the flow, +19.5 ps flat between registers; second revision: partition +19.7 ps, top +12.5 ps at sign-off, +11.6 ps flat | run 016, 0d275fe, the same in run 019; run 018, 2c8e115 |
-| hold at FF | met | bank +7.1 ps, top +4.5 ps at sign-off, +4.8 ps in the flow, +4.4 ps flat; second revision: partition +4.7 ps, top +8.5 ps at sign-off, +4.6 ps flat | run 016, 0d275fe, the same in run 019; run 018, 2c8e115 |
-| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS; second revision: partition 0.76%, top 1.50% of VDD, 1.94% of VSS | run 016, 0d275fe, the same in run 019; run 018, 2c8e115 |
-| cells | planned 17,300 a bank, 83,400 top (specification's corrected plan) | bank 17,271, top 88,280 (sign-off count, at most 125,100) | run 016, 0d275fe, the same in run 019 |
-| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 29 of 30, 20 of 20; second partition 29 of 30, 20 of 20 | run 019, 52567a5 and eb56c65 |
+| core clock, setup at SS with OCV | 0.833 ns | bank +25.2 ps, top +10.6 ps at sign-off (slack 48 of 48), +10.1 ps in the flow, +19.5 ps flat between registers; second revision: partition +19.7 ps, top +12.5 ps at sign-off, +11.6 ps flat | run 016, 0d275fe, the same in runs 019 and 020; run 018, 2c8e115, the same in run 020 |
+| hold at FF | met | bank +7.1 ps, top +4.5 ps at sign-off, +4.8 ps in the flow, +4.4 ps flat; second revision: partition +4.7 ps, top +8.5 ps at sign-off, +4.6 ps flat | run 016, 0d275fe, the same in runs 019 and 020; run 018, 2c8e115, the same in run 020 |
+| static IR drop | 1.0% partition, 2.0% top | bank 0.69%; top 1.02% of VDD, 1.76% of VSS; second revision: partition 0.76%, top 1.50% of VDD, 1.94% of VSS | run 016, 0d275fe, the same in runs 019 and 020; run 018, 2c8e115, the same in run 020 |
+| cells | planned 17,300 a bank, 83,400 top (specification's corrected plan) | bank 17,271, top 88,280 (sign-off count, at most 125,100) | run 016, 0d275fe, the same in runs 019 and 020 |
+| mutants caught | 26 of 30, 14 of 20 in control | top 30 of 30, 20 of 20; bank 29 of 30, 20 of 20; second partition 29 of 30, 20 of 20 | run 020, 4ebb0b2 |
 | fill to first reinsertion | at most 9 cycles | 9 cycles | bench run `latency`, run 016 |
 | sustained reinsertions | 4 a cycle | 4.00 a cycle | bench run `workload`, run 016 |
 | SLVT share | at most 28% of cells | bank 1.5%; top 15.0% of its own cells, 7.32% with the partitions; second revision 6.94% with the partitions | run 016, build of f26b31e; run 018 |
