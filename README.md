@@ -79,7 +79,7 @@ Closed:
   the first reinsertion stays 9 cycles (run 016).
 - A bound on a deferred late park (interface, section Release rule: sent by t + 18 after the fill
   that returns its slot), checked in run `models`.
-- Mutants: the tops' whole runs catch 30 of 30 and 20 of 20 in control logic (runs 016, 019 and 020).
+- Mutants: the tops' whole runs catch 30 of 30, and 20 of 20 in control logic (runs 016, 019 and 020).
   The partitions' whole runs catch 29 of 30 and 20 of 20 (runs 019 and 020): the test "bank 0 full on
   the high allocator's last two entries, then refilled from one released group" of run `cases`
   catches the former survivors 0 (bit 0 of the free list's high entry stuck at 0) and 101 (a constant
