@@ -65,7 +65,9 @@ partition's and the base top's runs, passed 19 of 20 steps in 38 minutes. Its to
 "holds files that signoff did not write", because a first start of the same trial, stopped and
 restarted with another environment, had left its output folder behind. Run again alone in that clone
 with CI's command (``--only lock,design,bench,mutants,coverage -j 4`` into an empty folder), it passed
-with 29 of 30 and 20 of 20 mutants caught.
+with 29 of 30 and 20 of 20 mutants caught. A second trial, of b199e0f (the commits after 4ebb0b2
+change documents and run records only), on a clean clone with an empty HOME and CI's default jobs,
+passed 20 of 20 steps in 40 minutes with no other run beside it.
 
 Not run: the own scripts, whose inputs are the layouts of run 018, ``make signoff`` as one command, and
 the release run.

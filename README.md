@@ -130,11 +130,9 @@ Open:
   timing could leave it passing without catching that fault. The bench cannot see the slot table, so
   it does not check that the round still meets the case.
 
-A CI trial of 4ebb0b2 on a clean clone with an empty HOME (CI_JOBS=4) passed 19 of 20 steps in 38
-minutes, its top function step with 30 of 30 and 20 of 20 mutants caught. The partition's function
-step failed in 1 s, because its output folder held files of an aborted first start of the same trial;
-run again in that clone with CI's command, it passed (29 of 30 and 20 of 20 mutants). The commits
-after 4ebb0b2 change documents and run records only.
+A CI trial of b199e0f on a clean clone with an empty HOME and CI's default jobs passed 20 of 20 steps
+in 40 minutes, its function steps with 30 of 30 and 20 of 20 mutants caught at the top and 29 of 30
+and 20 of 20 at the partition (run 020). The commits after b199e0f change documents only.
 
 ## Targets and measured results
 
